@@ -1,0 +1,271 @@
+.. -----------------------------------------------------------------
+.. interface.rst : scppm_dec port and register behaviour
+.. -----------------------------------------------------------------
+
+======================================
+scppm_dec Interface Description
+======================================
+
+1. Overview
+===========
+
+scppm_dec has three interfaces: the slot stream from the front end, the
+decoded stream to the data handler, both on core_clk, and an AHB-Lite
+subordinate on ahb_hclk. This document gives what is seen at the ports
+and registers, fully enough to verify the block from it. The port list
+and the code are in the specification (doc/spec.rst, sections 2 and 3).
+
+Both streams use a valid and ready handshake. A transfer takes place on
+a rising edge of core_clk at which valid and ready are both high. A
+sender never withdraws valid, or changes its data, before the transfer.
+
+2. Slot stream
+==============
+
+2.1 Beats and codewords
+-----------------------
+
+Each beat carries the 32 slot counts of one PPM symbol, slot j in bits
+3j+2 to 3j of slot_data. A codeword is 1,008 beats, and slot_last is
+high on its last beat. Beats are counted from the end of a core reset.
+
+slot_ready is low in the following cases:
+
+- while the core is in reset, and after the reset until the core has
+  taken the configuration from the fabric (at most 1 us after the
+  release while ahb_hclk runs, section 5.2);
+- at beat 1 while both slot buffers are busy;
+- at beat 1 while CTRL.RX_ENABLE is 0 in the core;
+- for at most three cycles after each accepted beat, while the beat is
+  written into the slot store.
+
+The block therefore accepts at most one beat every four cycles. At the
+link rate of 4 Msym/s a beat arrives every 32.5 cycles on average
+(1,008 beats in 32,760 cycles), and slot_ready is high when it arrives
+as long as the decoded stream is not held back (section 3.3).
+
+2.2 Settings taken at beat 1
+----------------------------
+
+When beat 1 of a codeword is accepted, the core samples SCALE,
+ITER_LIMIT and EARLY_STOP as it holds them at that cycle. The codeword
+is decoded with these values, whatever is written later.
+
+2.3 Framing errors
+------------------
+
+A framing error drops the partial codeword, increments FRAMING_ERRORS,
+requests the FRAMING interrupt and sets bit 8 of the next status word
+that is sent.
+
+- slot_last on beat n, with n below 1,008: framing error. The beat with
+  slot_last is the last beat dropped, and the next beat is beat 1 of a
+  new codeword.
+- slot_last low on beat 1,008: framing error. Beats are then dropped up
+  to and including the next beat with slot_last, and the beat after it
+  is beat 1.
+
+A dropped codeword takes no sequence number.
+
+3. Decoded stream
+=================
+
+3.1 Words
+---------
+
+Each codeword leaves as 78 data words and one status word, in the
+order in which the codewords were received. Bit b of data word n is
+information bit 32n+b, and word 77 is zero above bit 21. The status word
+has dec_last high and holds the fields in the table below.
+
+.. table:: Status word
+
+   ======== ============================================================
+   Bits     Content
+   ======== ============================================================
+   0        1 when the CRC check of the decisions sent passed
+   3:1      0
+   7:4      iterations run, 1 to 10
+   8        1 when a framing error dropped data since the previous
+            status word (or since the core reset)
+   15:9     0
+   31:16    sequence number, 0 for the first codeword after a core reset
+   ======== ============================================================
+
+dec_data and dec_last are held while dec_valid is high and dec_ready is
+low.
+
+3.2 Decoding
+------------
+
+A codeword is decoded once its last beat is accepted and the previous
+codeword's status word has been accepted. Every iteration takes the
+same number of cycles. With early stop disabled, exactly
+min(max(ITER_LIMIT, 1), 10) iterations run. With early stop enabled,
+decoding stops after the first iteration whose decisions pass the CRC,
+and the status word reports that iteration. The data words are the
+decisions of the last iteration run, bit-exact with the reference model
+(model/scppm_model.py).
+
+With four engines an iteration takes at most 2,600 cycles, and the last
+word of a codeword leaves at most 27,000 cycles after its last beat
+while dec_ready stays high and the decoder was idle at that beat.
+
+3.3 Back-pressure
+-----------------
+
+While dec_ready is low the decoder waits with the current word and does
+not start the next codeword. Two slot buffers hold received codewords,
+so reception continues until both are busy. A buffer is freed when its
+codeword's last inner half ends, which is one outer half (about 1,400
+cycles) before that codeword's first output word. slot_ready can
+therefore stay low at beat 1 for as long as dec_ready holds the output
+back, plus the decoding time of one codeword (at most 27,000 cycles).
+No codeword is lost or changed by back-pressure.
+
+4. Register interface
+=====================
+
+4.1 Transfers
+-------------
+
+The subordinate answers every transfer with no wait state and an OKAY
+response (ahb_hreadyout 1, ahb_hresp 0). A transfer is taken when
+ahb_hsel, ahb_htrans[1] and ahb_hready are high at a rising edge of
+ahb_hclk. Every access is treated as a 32-bit access at the word
+address ahb_haddr[11:2]. A read returns the register's value in its
+data phase, and a read right after a write to the same register returns
+the value written.
+
+4.2 Register map
+----------------
+
+The registers are given in the table below. Reads of other addresses
+return zero, and writes to them are ignored.
+
+.. table:: Registers
+
+   ======= =============== ====== ============ ==================================
+   Offset  Name            Access Reset        Content
+   ======= =============== ====== ============ ==================================
+   0x000   ID              RO     0x5343_5050  block identification
+   0x004   CTRL            RW     0x0000_0001  bit 0 RX_ENABLE
+   0x008   SCALE           RW     0x0000_0010  bits 7:0 count scale, 4 fraction bits
+   0x00C   ITER_LIMIT      RW     0x0000_000A  bits 3:0 iteration limit
+   0x010   EARLY_STOP      RW     0x0000_0000  bit 0 early stop enable
+   0x014   STATUS          RO     0x0000_0000  core state, see below
+   0x018   INT_STATUS      W1C    0x0000_0000  bit 0 DECODED, bit 1 CRC_FAIL, bit 2 FRAMING
+   0x01C   INT_ENABLE      RW     0x0000_0000  bits 2:0 as INT_STATUS
+   0x020   CODEWORDS       RO     0x0000_0000  codewords sent
+   0x024   CRC_FAILS       RO     0x0000_0000  codewords sent with a failed CRC
+   0x028   FRAMING_ERRORS  RO     0x0000_0000  framing errors
+   ======= =============== ====== ============ ==================================
+
+Unused bits of RW registers read as zero. ITER_LIMIT reads back the
+value written, and the decoder reads 0 as 1 and values above 10 as 10.
+When RX_ENABLE is 0 in the core, no codeword starts, and a codeword in
+reception is completed.
+
+STATUS bits are given in the table below. Bit 0 comes from the
+synchronized core reset state. The other bits come from the last status
+word received from the core and keep their values while the core is in
+reset.
+
+.. table:: STATUS
+
+   ======== ============================================================
+   Bits     Content
+   ======== ============================================================
+   0        CORE_ALIVE, the core is out of reset
+   1        CONFIG_TAKEN, the core has taken a configuration word
+   2        DECODING, a codeword is being decoded or sent
+   4:3      busy flags of slot buffers 1 and 0
+   11:8     iterations of the last codeword sent
+   12       CRC result of the last codeword sent
+   ======== ============================================================
+
+The counters are 32 bits wide, wrap, and are cleared by a core reset.
+CODEWORDS and CRC_FAILS count when a status word is accepted on the
+decoded stream, and FRAMING_ERRORS counts each framing error. The
+fabric sees them through the status crossing, within 1 us of the event
+while both clocks run.
+
+4.3 Interrupt
+-------------
+
+INT_STATUS bit 0 is set when CODEWORDS changes, bit 1 when CRC_FAILS
+changes and bit 2 when FRAMING_ERRORS changes, as the fabric sees the
+counters. A write of 1 clears a bit. ahb_irq is high while
+INT_STATUS & INT_ENABLE is not zero.
+
+5. Resets
+=========
+
+5.1 Core reset alone
+--------------------
+
+core_rst_n low clears the decoder, the slot buffers, the codeword in
+reception, the codeword in decoding and the counters. slot_ready and
+dec_valid are low from the assertion. A codeword that was being sent is
+cut without its status word. The registers keep their values and stay
+accessible. STATUS.CORE_ALIVE reads 0 within 100 ns of the assertion.
+
+After the release, the core takes a fresh configuration word from the
+registers before slot_ready can rise, so the first codeword after the
+reset is decoded with the register values, whatever the number of
+writes made before. No interrupt is raised by the reset: the counters
+read zero once the core's first status word arrives, and INT_STATUS
+keeps its bits.
+
+5.2 Fabric reset alone
+----------------------
+
+ahb_hresetn low returns the registers, INT_STATUS, INT_ENABLE and the
+fabric's copy of the counters and STATUS to their reset values, and
+drives ahb_hreadyout 1 with OKAY responses. A transfer in the first
+cycle after ahb_hresetn rises is served. The core keeps decoding with
+the settings already taken, and the default settings reach the core
+through the crossing within 1 us of the release. Codewords whose beat 1
+is accepted after that use the defaults. The counters reappear with the
+core's values within 1 us, and no interrupt is raised by the reset.
+
+While the fabric is in reset the core keeps its settings. If the core
+leaves its own reset while the fabric is in reset, it starts with the
+register defaults.
+
+6. Meeting requests
+===================
+
+The outcome of every case in which two requests meet on one register or
+resource is given in the table below.
+
+.. table:: Meeting requests
+
+   ================================== ==================================================
+   Case                               Outcome
+   ================================== ==================================================
+   SCALE, ITER_LIMIT or EARLY_STOP    The order is free. A write whose transfer ends at
+   written near the acceptance of     least 1 us before beat 1 is accepted applies to
+   beat 1                             that codeword, and a write that ends after beat 1
+                                      applies to the next one. Between the two, either
+                                      value may apply, never a mix of bits.
+   Counter read while it increments   The read returns the value before or after the
+                                      increment, never a mix of bits.
+   INT_STATUS cleared in the cycle    The new event wins and the bit stays set.
+   in which an event sets it
+   Register written during a core     The register takes the value. The core takes it
+   reset                              after the release, before it accepts beat 1.
+   Register written during a fabric   Not possible: no transfer is taken in reset.
+   reset
+   slot_last on a wrong beat          Framing error, section 2.3.
+   Beat offered while both buffers    slot_ready stays low at beat 1 until a buffer is
+   are busy                           freed (section 3.3). No beat is lost.
+   Output held back while the next    The next codeword waits in its buffer and is
+   codeword is received               decoded after the status word is accepted.
+   Early stop and the last allowed    The codeword stops at its own iteration. A CRC
+   iteration                          pass can only end the codeword that passed.
+   ITER_LIMIT changed while a         No effect on codewords whose beat 1 was already
+   codeword is decoded                accepted.
+   Core reset while a status word     The word is not sent and is not counted.
+   is offered
+   ================================== ==================================================

@@ -227,11 +227,14 @@ loads its held word from its counters and status at the start of every
 transfer. A new register value therefore reaches the core within two
 transfers (under 300 ns), and the counters reach the fabric likewise.
 
-The four-phase handshake needs no reset rule of its own. A reset of the
-receiver lowers its acknowledge, and a request that is still high is
-then served again, so the core always receives a fresh configuration
-word after a core reset alone. A reset of the sender lowers its request,
-and the receiver completes the return phase.
+A reset of the receiver lowers its acknowledge, and a request that is
+still high is then served again, so the core always receives a fresh
+configuration word after a core reset alone. A reset of the sender
+lowers its request, and the receiver completes the return phase. The
+sender starts a transfer only from the second edge after its own reset
+ends, because its acknowledge synchronizer is cleared by that reset and
+would otherwise let the held word reload while the receiver may still be
+loading it. Each reset is taken to last at least two fabric cycles.
 
 Interrupt events are found by the fabric from the counters. When a
 received status word holds a CODEWORDS, CRC_FAILS or FRAMING_ERRORS count

@@ -1,0 +1,168 @@
+// ---------------------------------------------------------------
+// reg_interface.sv : registers, counters and clock-domain crossings
+// ---------------------------------------------------------------
+
+module reg_interface (
+  input  logic        ahb_hclk,
+  input  logic        ahb_hresetn,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic        ahb_irq,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  output logic        cfg_rx_enable,
+  output logic [7:0]  cfg_scale,
+  output logic [3:0]  cfg_iter_limit,
+  output logic        cfg_early_stop,
+  output logic        cfg_taken,
+  input  logic        ev_decoded,
+  input  logic        ev_crc_fail,
+  input  logic        ev_framing,
+  input  logic        st_decoding,
+  input  logic [1:0]  st_buffers_busy,
+  input  logic [3:0]  st_last_iterations,
+  input  logic        st_last_crc
+);
+
+  localparam logic [13:0] CONFIG_DEFAULT = {1'b1, 8'h10, 4'hA, 1'b0};
+
+  logic [13:0]  config_held;
+  logic         config_req;
+  logic         config_ack;
+  logic [105:0] status_held;
+  logic         status_req;
+  logic         status_ack;
+  logic         fabric_alive;
+  logic         core_alive;
+
+  // ---------------------------------------------------------------
+  // Fabric side
+  // ---------------------------------------------------------------
+
+  ahb_regs u_ahb_regs (
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .config_held   (config_held),
+    .config_req    (config_req),
+    .config_ack    (config_ack),
+    .status_held   (status_held),
+    .status_req    (status_req),
+    .status_ack    (status_ack),
+    .fabric_alive  (fabric_alive),
+    .core_alive    (core_alive)
+  );
+
+  // ---------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------
+
+  logic        fabric_alive_seen;
+  logic        core_settled;
+  logic        config_load;
+  logic        status_start;
+  logic        status_fresh;
+  logic [31:0] codewords;
+  logic [31:0] crc_fails;
+  logic [31:0] framing_errors;
+
+  // Reset state
+  // core_settled rises on the second edge after release, when the synchronizers of this side hold real samples.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_alive   <= 1'b0;
+      core_settled <= 1'b0;
+    end else begin
+      core_alive   <= 1'b1;
+      core_settled <= core_alive;
+    end
+  end
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_fabric_state (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (fabric_alive),
+    .q     (fabric_alive_seen)
+  );
+
+  // Configuration crossing
+  handshake_receiver #(
+    .WIDTH      (14),
+    .RESET_WORD (CONFIG_DEFAULT)
+  ) u_config_receiver (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .held  (config_held),
+    .req   (config_req),
+    .ack   (config_ack),
+    .word  ({cfg_rx_enable, cfg_scale, cfg_iter_limit, cfg_early_stop}),
+    .load  (config_load)
+  );
+
+  // Start rule
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_taken <= 1'b0;
+    end else if (config_load || (core_settled && !fabric_alive_seen)) begin
+      cfg_taken <= 1'b1;
+    end
+  end
+
+  // Counters
+  core_counters u_core_counters (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .ev_decoded     (ev_decoded),
+    .ev_crc_fail    (ev_crc_fail),
+    .ev_framing     (ev_framing),
+    .codewords      (codewords),
+    .crc_fails      (crc_fails),
+    .framing_errors (framing_errors)
+  );
+
+  // Fresh flag
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_fresh <= 1'b1;
+    end else if (status_start) begin
+      status_fresh <= 1'b0;
+    end
+  end
+
+  // Status crossing
+  handshake_sender #(
+    .WIDTH (106)
+  ) u_status_sender (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .settled (core_settled),
+    .word    ({status_fresh, cfg_taken, st_decoding, st_buffers_busy, st_last_iterations, st_last_crc,
+               framing_errors, crc_fails, codewords}),
+    .held    (status_held),
+    .req     (status_req),
+    .ack     (status_ack),
+    .start   (status_start)
+  );
+
+endmodule

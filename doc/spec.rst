@@ -716,12 +716,17 @@ the 36 extrinsic values of window W-1 on port B, in falling coded-bit
 order. With four engines, all engines read local coded bit
 ``t = 36W + c`` in cycle c, and the QPP property puts the four inner
 positions in four different banks, so the crossbar never has two
-requests for one bank. The same holds for the writes. The remaining two
-cycles of a slot serve the engine's own bank: the read of the
-backward starting metric for the next window (port A), the write of the
-backward window-end metric (port B), and the write of the decision word
-(port A). The half ends one slot after the last window, with a drain of
-at most 40 cycles.
+requests for one bank. The same holds for the writes. The backward
+pipeline needs seven cycles from the last a priori read of a window to
+its first extrinsic value, so port B follows the slot seven cycles late.
+The writes of window W-1 run from cycle 7 of slot W to cycle 4 of slot
+W+1, always in falling coded-bit order. The cycles that the data leave
+free serve the engine's own bank: the read of the backward starting
+metric for the next window (port A, cycle 36), the write of the decision
+word of window W-2 (port A, cycle 37), and the write of the backward
+window-end metric (port B, cycle 5). The half ends one slot after the
+last window, with a drain of at most 40 cycles. With this timing a port
+A read and a port B write never meet on one word in the outer half.
 
 12.3 Cycle budget
 -----------------

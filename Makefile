@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------
+# Makefile : scppm_dec builds, checks and hand-off views
+# ---------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/scppm_dec.toml
+SIGNOFF_OUT    := build/signoff
+
+include model/cases.mk
+include flow/flow.mk
+
+.PHONY: all ci bench mutants signoff clean
+
+all: flow
+
+# ---------------------------------------------------------------
+# Function checks
+# ---------------------------------------------------------------
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+ci: bench model-calendar flow
+
+# ---------------------------------------------------------------
+# Full sign-off from a clean checkout
+# ---------------------------------------------------------------
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff

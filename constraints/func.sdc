@@ -1,0 +1,16 @@
+# ---------------------------------------------------------------
+# func.sdc : functional mode constraints
+# ---------------------------------------------------------------
+set mode          func
+set core_period   7.692
+set fabric_period 20.0
+set scan_enable   0
+set scan_test     0
+
+# The flow reads a copy of this file from its results folder, so the
+# shared part falls back to its path from the repository root.
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints common.sdc]]} {
+    set constraints constraints
+}
+source [file join $constraints common.sdc]

@@ -2,6 +2,10 @@
 # scan_stitch.tcl : scan chains by placement, scan_en buffer tree
 # ---------------------------------------------------------------
 
+# Run as POST_GLOBAL_PLACE_TCL, with SCAN_CHAINS naming the chain
+# order file. The skip-IO hook is too early here, because every pin is
+# placed at the floorplan and the flow then skips that step.
+
 # ---------------------------------------------------------------
 # Settings
 # ---------------------------------------------------------------

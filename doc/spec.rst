@@ -721,10 +721,12 @@ pipeline needs seven cycles from the last a priori read of a window to
 its first extrinsic value, so port B follows the slot seven cycles late.
 The writes of window W-1 run from cycle 7 of slot W to cycle 4 of slot
 W+1, always in falling coded-bit order. The cycles that the data leave
-free serve the engine's own bank: the read of the backward starting
-metric for the next window (port A, cycle 36), the write of the decision
-word of window W-2 (port A, cycle 37), and the write of the backward
-window-end metric (port B, cycle 5). The half ends one slot after the
+free serve the engine's own bank: the write of the decision word of
+window W-2 (port A, cycle 36), the read of the backward starting metric
+for the next window (port A, cycle 37), and the write of the backward
+window-end metric (port B, cycle 5). These cycles are counted at the
+decoder. The LLR store registers every outer request once more before
+the bank, so each outer access reaches the bank one cycle later. The half ends one slot after the
 last window, with a drain of at most 40 cycles. With this timing a port
 A read and a port B write never meet on one word in the outer half.
 

@@ -24,8 +24,8 @@ module llr_crossbar #(
   input  logic [31:0] a_result [4],
   output logic        b_en     [4],
   output logic [8:0]  b_addr   [4],
-  output logic [31:0] b_wdata  [4],
-  output logic [31:0] b_mask   [4]
+  output logic [1:0]  b_lane   [4],
+  output logic [6:0]  b_value  [4]
 );
 
   // ---------------------------------------------------------------
@@ -48,28 +48,24 @@ module llr_crossbar #(
   // Requests to the banks
   // ---------------------------------------------------------------
 
-  logic [1:0] read_lane  [4];
-  logic [1:0] write_lane [4];
-  logic [6:0] write_value [4];
+  logic [1:0] read_lane [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      a_en[b]        = |read_hit[b];
-      b_en[b]        = |write_hit[b];
-      a_addr[b]      = '0;
-      b_addr[b]      = '0;
-      read_lane[b]   = '0;
-      write_lane[b]  = '0;
-      write_value[b] = '0;
+      a_en[b]      = |read_hit[b];
+      b_en[b]      = |write_hit[b];
+      a_addr[b]    = '0;
+      b_addr[b]    = '0;
+      read_lane[b] = '0;
+      b_lane[b]    = '0;
+      b_value[b]   = '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        a_addr[b]      = a_addr[b]      | (read_hit[b][e]  ? rd_word[e]  : 9'd0);
-        read_lane[b]   = read_lane[b]   | (read_hit[b][e]  ? rd_lane[e]  : 2'd0);
-        b_addr[b]      = b_addr[b]      | (write_hit[b][e] ? wr_word[e]  : 9'd0);
-        write_lane[b]  = write_lane[b]  | (write_hit[b][e] ? wr_lane[e]  : 2'd0);
-        write_value[b] = write_value[b] | (write_hit[b][e] ? wr_value[e] : 7'd0);
+        a_addr[b]    = a_addr[b]    | (read_hit[b][e]  ? rd_word[e]  : 9'd0);
+        read_lane[b] = read_lane[b] | (read_hit[b][e]  ? rd_lane[e]  : 2'd0);
+        b_addr[b]    = b_addr[b]    | (write_hit[b][e] ? wr_word[e]  : 9'd0);
+        b_lane[b]    = b_lane[b]    | (write_hit[b][e] ? wr_lane[e]  : 2'd0);
+        b_value[b]   = b_value[b]   | (write_hit[b][e] ? wr_value[e] : 7'd0);
       end
-      b_wdata[b] = {4{1'b0, write_value[b]}};
-      b_mask[b]  = 32'h7f << {write_lane[b], 3'd0};
     end
   end
 
@@ -77,10 +73,14 @@ module llr_crossbar #(
   // Read data return
   // ---------------------------------------------------------------
 
+  // The bank registers the request, so its data return three cycles
+  // after the request.
   logic [1:0] lane_delay1 [4];
   logic [1:0] lane_delay2 [4];
+  logic [1:0] lane_delay3 [4];
   logic [1:0] bank_delay1 [NUM_ENGINES];
   logic [1:0] bank_delay2 [NUM_ENGINES];
+  logic [1:0] bank_delay3 [NUM_ENGINES];
   logic [6:0] lane_value  [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,29 +88,33 @@ module llr_crossbar #(
       for (int b = 0; b < 4; b++) begin
         lane_delay1[b] <= '0;
         lane_delay2[b] <= '0;
+        lane_delay3[b] <= '0;
       end
       for (int e = 0; e < NUM_ENGINES; e++) begin
         bank_delay1[e] <= '0;
         bank_delay2[e] <= '0;
+        bank_delay3[e] <= '0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         lane_delay1[b] <= read_lane[b];
         lane_delay2[b] <= lane_delay1[b];
+        lane_delay3[b] <= lane_delay2[b];
       end
       for (int e = 0; e < NUM_ENGINES; e++) begin
         bank_delay1[e] <= rd_bank[e];
         bank_delay2[e] <= bank_delay1[e];
+        bank_delay3[e] <= bank_delay2[e];
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      lane_value[b] = a_result[b][{lane_delay2[b], 3'd0} +: 7];
+      lane_value[b] = a_result[b][{lane_delay3[b], 3'd0} +: 7];
     end
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      rd_value[e] = lane_value[bank_delay2[e]];
+      rd_value[e] = lane_value[bank_delay3[e]];
     end
   end
 

@@ -59,8 +59,8 @@ module llr_store #(
   logic [8:0]  cross_a_addr  [4];
   logic        cross_b_en    [4];
   logic [8:0]  cross_b_addr  [4];
-  logic [31:0] cross_b_wdata [4];
-  logic [31:0] cross_b_mask  [4];
+  logic [1:0]  cross_b_lane  [4];
+  logic [6:0]  cross_b_value [4];
   logic [31:0] a_result      [4];
 
   llr_crossbar #(
@@ -83,8 +83,8 @@ module llr_store #(
     .a_result (a_result),
     .b_en     (cross_b_en),
     .b_addr   (cross_b_addr),
-    .b_wdata  (cross_b_wdata),
-    .b_mask   (cross_b_mask)
+    .b_lane   (cross_b_lane),
+    .b_value  (cross_b_value)
   );
 
   // ---------------------------------------------------------------
@@ -102,48 +102,149 @@ module llr_store #(
   endfunction
 
   // ---------------------------------------------------------------
-  // Port requests by mode
+  // Outer requests
   // ---------------------------------------------------------------
 
-  logic        a_en    [4];
-  logic        a_we    [4];
-  logic [8:0]  a_addr  [4];
-  logic [31:0] a_wdata [4];
-  logic [31:0] a_mask  [4];
-  logic        b_en    [4];
-  logic        b_we    [4];
-  logic [8:0]  b_addr  [4];
-  logic [31:0] b_wdata [4];
-  logic [31:0] b_mask  [4];
-  logic        inner_a [4];
-  logic        inner_b [4];
-  logic        own_a   [4];
-  logic        own_b   [4];
+  // The outer requests are registered here and reach the banks one
+  // cycle after the decoders issue them. A port A read of the word
+  // that port B writes in the same cycle is dropped, and the
+  // write-through data of port B is returned to the port A requester.
+  logic       own_a          [4];
+  logic       own_b          [4];
+  logic       request_a_en   [4];
+  logic       request_a_we   [4];
+  logic [8:0] request_a_addr [4];
+  logic       request_b_en   [4];
+  logic [8:0] request_b_addr [4];
+  logic       outer_meet     [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      inner_a[b] = inner_a_en[owner(b)] && owns(b, inner_a_hi[owner(b)]);
-      inner_b[b] = inner_b_en[owner(b)] && owns(b, inner_b_hi[owner(b)]);
-      own_a[b]   = own_a_en[owner(b)] && owns(b, own_a_hi[owner(b)]);
-      own_b[b]   = own_b_en[owner(b)] && owns(b, own_b_hi[owner(b)]);
+      own_a[b]          = own_a_en[owner(b)] && owns(b, own_a_hi[owner(b)]);
+      own_b[b]          = own_b_en[owner(b)] && owns(b, own_b_hi[owner(b)]);
+      request_a_en[b]   = cross_a_en[b] || own_a[b];
+      request_a_we[b]   = own_a[b] && own_a_we[owner(b)];
+      request_a_addr[b] = cross_a_en[b] ? cross_a_addr[b] : own_a_addr[owner(b)];
+      request_b_en[b]   = cross_b_en[b] || own_b[b];
+      request_b_addr[b] = cross_b_en[b] ? cross_b_addr[b] : own_b_addr[owner(b)];
+      outer_meet[b]     = request_a_en[b] && !request_a_we[b] && request_b_en[b]
+                          && request_a_addr[b] == request_b_addr[b];
+    end
+  end
 
-      if (outer_mode) begin
-        a_en[b]    = cross_a_en[b] || own_a[b];
-        a_we[b]    = own_a[b] && own_a_we[owner(b)];
-        a_addr[b]  = cross_a_en[b] ? cross_a_addr[b] : own_a_addr[owner(b)];
+  logic       outer_a_en    [4];
+  logic       outer_a_we    [4];
+  logic [8:0] outer_a_addr  [4];
+  logic       outer_through [4];
+  logic       outer_b_en    [4];
+  logic [8:0] outer_b_addr  [4];
+  logic       outer_b_cross [4];
+  logic [1:0] outer_b_lane  [4];
+  logic [6:0] outer_b_value [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        outer_a_en[b]    <= 1'b0;
+        outer_a_we[b]    <= 1'b0;
+        outer_a_addr[b]  <= '0;
+        outer_through[b] <= 1'b0;
+        outer_b_en[b]    <= 1'b0;
+        outer_b_addr[b]  <= '0;
+        outer_b_cross[b] <= 1'b0;
+        outer_b_lane[b]  <= '0;
+        outer_b_value[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        outer_a_en[b]    <= request_a_en[b] && !outer_meet[b];
+        outer_a_we[b]    <= request_a_we[b];
+        outer_a_addr[b]  <= request_a_addr[b];
+        outer_through[b] <= outer_meet[b];
+        outer_b_en[b]    <= request_b_en[b];
+        outer_b_addr[b]  <= request_b_addr[b];
+        outer_b_cross[b] <= cross_b_en[b];
+        outer_b_lane[b]  <= cross_b_lane[b];
+        outer_b_value[b] <= cross_b_value[b];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Mode
+  // ---------------------------------------------------------------
+
+  // Each port has its own copy of outer_mode, one cycle late, which
+  // matches the registered outer requests. The controller leaves the
+  // cycle after the outer half free of inner and read-back requests.
+  logic mode_a [4];
+  logic mode_b [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        mode_a[b] <= 1'b0;
+        mode_b[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        mode_a[b] <= outer_mode;
+        mode_b[b] <= outer_mode;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Port requests by mode
+  // ---------------------------------------------------------------
+
+  // The own-bank write data stay in the decoders' registers for the
+  // whole slot, so they are taken from there without a register here.
+  logic        inner_a       [4];
+  logic        inner_b       [4];
+  logic        inner_through [4];
+  logic        through       [4];
+  logic        a_en          [4];
+  logic        a_we          [4];
+  logic [8:0]  a_addr        [4];
+  logic [31:0] a_wdata       [4];
+  logic [31:0] a_mask        [4];
+  logic        b_en          [4];
+  logic        b_we          [4];
+  logic [8:0]  b_addr        [4];
+  logic [31:0] b_wdata       [4];
+  logic [31:0] b_mask        [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      inner_a[b]       = inner_a_en[owner(b)] && owns(b, inner_a_hi[owner(b)]);
+      inner_b[b]       = inner_b_en[owner(b)] && owns(b, inner_b_hi[owner(b)]);
+      inner_through[b] = inner_a[b] && !inner_a_we[owner(b)] && inner_b[b] && inner_b_we[owner(b)]
+                         && !ctrl_en[b] && inner_a_addr[owner(b)] == inner_b_addr[owner(b)];
+
+      if (mode_a[b]) begin
+        through[b] = outer_through[b];
+        a_en[b]    = outer_a_en[b];
+        a_we[b]    = outer_a_we[b];
+        a_addr[b]  = outer_a_addr[b];
         a_wdata[b] = own_a_wdata[owner(b)];
         a_mask[b]  = '1;
-        b_en[b]    = cross_b_en[b] || own_b[b];
-        b_we[b]    = 1'b1;
-        b_addr[b]  = cross_b_en[b] ? cross_b_addr[b] : own_b_addr[owner(b)];
-        b_wdata[b] = cross_b_en[b] ? cross_b_wdata[b] : own_b_wdata[owner(b)];
-        b_mask[b]  = cross_b_en[b] ? cross_b_mask[b] : '1;
       end else begin
-        a_en[b]    = inner_a[b];
+        through[b] = inner_through[b];
+        a_en[b]    = inner_a[b] && !inner_through[b];
         a_we[b]    = inner_a_we[owner(b)];
         a_addr[b]  = inner_a_addr[owner(b)];
         a_wdata[b] = inner_a_wdata[owner(b)];
         a_mask[b]  = inner_a_mask[owner(b)];
+      end
+
+      if (mode_b[b]) begin
+        b_en[b]    = outer_b_en[b];
+        b_we[b]    = 1'b1;
+        b_addr[b]  = outer_b_addr[b];
+        b_wdata[b] = outer_b_cross[b] ? {4{1'b0, outer_b_value[b]}} : own_b_wdata[owner(b)];
+        b_mask[b]  = outer_b_cross[b] ? 32'h7f << {outer_b_lane[b], 3'd0} : '1;
+      end else begin
         b_en[b]    = ctrl_en[b] || inner_b[b];
         b_we[b]    = !ctrl_en[b] && inner_b_we[owner(b)];
         b_addr[b]  = ctrl_en[b] ? ctrl_addr[b] : inner_b_addr[owner(b)];
@@ -154,21 +255,11 @@ module llr_store #(
   end
 
   // ---------------------------------------------------------------
-  // Write-through of a read meeting a write
+  // Write-through delay
   // ---------------------------------------------------------------
 
-  // A port A read of the word that port B writes in the same cycle is
-  // dropped, and the write-through data of port B is returned to the
-  // port A requester two cycles later.
-  logic through        [4];
   logic through_delay1 [4];
   logic through_delay2 [4];
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      through[b] = a_en[b] && !a_we[b] && b_en[b] && b_we[b] && a_addr[b] == b_addr[b];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,7 +286,7 @@ module llr_store #(
     llr_sram u_sram (
       .clk     (clk),
       .rst_n   (rst_n),
-      .a_en    (a_en[b] && !through[b]),
+      .a_en    (a_en[b]),
       .a_we    (a_we[b]),
       .a_addr  (a_addr[b]),
       .a_wdata (a_wdata[b]),
@@ -224,6 +315,7 @@ module llr_store #(
       assign own_a_rdata[e]   = a_result[e];
     end
   end else begin : g_two
+    logic outer_a_hi  [2];
     logic a_hi_delay1 [2];
     logic a_hi_delay2 [2];
     logic b_hi_delay1 [2];
@@ -232,6 +324,7 @@ module llr_store #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int e = 0; e < 2; e++) begin
+          outer_a_hi[e]  <= 1'b0;
           a_hi_delay1[e] <= 1'b0;
           a_hi_delay2[e] <= 1'b0;
           b_hi_delay1[e] <= 1'b0;
@@ -239,7 +332,8 @@ module llr_store #(
         end
       end else begin
         for (int e = 0; e < 2; e++) begin
-          a_hi_delay1[e] <= outer_mode ? own_a_hi[e] : inner_a_hi[e];
+          outer_a_hi[e]  <= own_a_hi[e];
+          a_hi_delay1[e] <= mode_a[2 * e] ? outer_a_hi[e] : inner_a_hi[e];
           a_hi_delay2[e] <= a_hi_delay1[e];
           b_hi_delay1[e] <= inner_b_hi[e];
           b_hi_delay2[e] <= b_hi_delay1[e];
@@ -261,10 +355,13 @@ module llr_store #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < 4; b++) begin
-        assert (!(outer_mode && cross_a_en[b] && own_a[b]));
-        assert (!(outer_mode && cross_b_en[b] && own_b[b]));
-        assert (!(outer_mode && ctrl_en[b]));
-        assert (!(!outer_mode && ctrl_en[b] && inner_b[b]));
+        assert (!(cross_a_en[b] && own_a[b]));
+        assert (!(cross_b_en[b] && own_b[b]));
+        assert (!(!mode_a[b] && (outer_a_en[b] || outer_through[b])));
+        assert (!(!mode_b[b] && outer_b_en[b]));
+        assert (!((outer_mode || mode_a[b]) && inner_a[b]));
+        assert (!((outer_mode || mode_b[b]) && (inner_b[b] || ctrl_en[b])));
+        assert (!(!mode_b[b] && ctrl_en[b] && inner_b[b]));
       end
     end
   end

@@ -86,6 +86,8 @@ module outer_backward
   // Backward recursion
   // ---------------------------------------------------------------
 
+  // A step takes two cycles, one for the branch sums and one for the
+  // max-star, which fits because steps are two cycles apart.
   logic [9:0] branch_sum;
   logic [9:0] branch_la0;
   logic [9:0] branch_la1;
@@ -93,6 +95,34 @@ module outer_backward
   assign branch_sum = 10'(stage1_sum);
   assign branch_la0 = 10'(stage1_la0);
   assign branch_la1 = 10'(stage1_la1);
+
+  logic       backward_update;
+  logic [9:0] beta2_sum;
+  logic [9:0] beta0_sum;
+  logic [9:0] beta1_la1;
+  logic [9:0] beta3_la0;
+  logic [9:0] beta1_la0;
+  logic [9:0] beta3_la1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backward_update <= 1'b0;
+      beta2_sum       <= '0;
+      beta0_sum       <= '0;
+      beta1_la1       <= '0;
+      beta3_la0       <= '0;
+      beta1_la0       <= '0;
+      beta3_la1       <= '0;
+    end else begin
+      backward_update <= stage1_valid;
+      beta2_sum       <= beta[2] + branch_sum;
+      beta0_sum       <= beta[0] + branch_sum;
+      beta1_la1       <= beta[1] + branch_la1;
+      beta3_la0       <= beta[3] + branch_la0;
+      beta1_la0       <= beta[1] + branch_la0;
+      beta3_la1       <= beta[3] + branch_la1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,11 +134,11 @@ module outer_backward
       for (int s = 1; s < 4; s++) begin
         beta[s] <= 10'($signed(start_metric[9 * s - 9 +: 9]));
       end
-    end else if (stage1_valid) begin
-      beta[0] <= maxs_mod(beta[0], beta[2] + branch_sum);
-      beta[1] <= maxs_mod(beta[0] + branch_sum, beta[2]);
-      beta[2] <= maxs_mod(beta[1] + branch_la1, beta[3] + branch_la0);
-      beta[3] <= maxs_mod(beta[1] + branch_la0, beta[3] + branch_la1);
+    end else if (backward_update) begin
+      beta[0] <= maxs_mod(beta[0], beta2_sum);
+      beta[1] <= maxs_mod(beta0_sum, beta[2]);
+      beta[2] <= maxs_mod(beta1_la1, beta3_la0);
+      beta[3] <= maxs_mod(beta1_la0, beta3_la1);
     end
   end
 

@@ -123,30 +123,35 @@ module outer_decoder
     return NUM_ENGINES == 2 && window >= 7'(BANK_WINDOWS);
   endfunction
 
+  // Own-bank requests fall inside a slot, so the slot count stands for
+  // slot_next in their addresses.
   logic [6:0] decision_window;
   logic [6:0] end_window;
 
-  assign decision_window = slot_next - 7'd2;
-  assign end_window      = slot_next - 7'd3;
+  assign decision_window = slot - 7'd2;
+  assign end_window      = slot - 7'd3;
 
   // ---------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------
 
-  // The backward recursion writes window w on port B from cycle 7 of
-  // slot w+1 to cycle 4 of slot w+2, so port B serves the own bank at
-  // cycle 5. Port A serves it at cycles 36 and 37.
+  // The bank takes a request one cycle after it is issued here and
+  // returns read data two cycles after that. The backward recursion
+  // issues the writes of window w from cycle 7 of slot w+1 to cycle 4
+  // of slot w+2, so port B serves the own bank at cycle 5. Port A
+  // serves it at cycles 36 and 37, with the decision word first so
+  // that the last one reaches the bank by done.
   logic end_read_next;
   logic decision_write_next;
   logic end_write_next;
   logic end_capture;
   logic decision_capture;
 
-  assign end_read_next       = active_next && cycle_next == 6'd36
+  assign end_read_next       = active_next && cycle_next == 6'd37
                                && slot_next < 7'(WINDOWS - 1) && !first_iter;
-  assign decision_write_next = active_next && cycle_next == 6'd37 && slot_next >= 7'd2;
+  assign decision_write_next = active_next && cycle_next == 6'd36 && slot_next >= 7'd2;
   assign end_write_next      = active_next && cycle_next == 6'd5 && slot_next >= 7'd3;
-  assign end_capture         = running && cycle == 6'd0 && slot >= 7'd2;
+  assign end_capture         = running && cycle == 6'd1 && slot >= 7'd2;
   assign decision_capture    = running && cycle == 6'd3 && slot >= 7'd2;
 
   logic rd_odd;
@@ -171,8 +176,8 @@ module outer_decoder
       own_a_we <= decision_write_next;
       own_b_en <= end_write_next;
       if (end_read_next) begin
-        own_a_hi   <= upper_bank(slot_next);
-        own_a_addr <= 9'(END_WORD) + 9'(bank_window(slot_next));
+        own_a_hi   <= upper_bank(slot);
+        own_a_addr <= 9'(END_WORD) + 9'(bank_window(slot));
       end else if (decision_write_next) begin
         own_a_hi   <= upper_bank(decision_window);
         own_a_addr <= 9'(DECISION_WORD) + 9'(bank_window(decision_window));
@@ -226,18 +231,19 @@ module outer_decoder
   // A priori values
   // ---------------------------------------------------------------
 
-  // Read data arrive two cycles after the request. The step registers
-  // load every cycle and hold a step's pair in the cycle after its odd
-  // value arrived.
+  // Read data arrive three cycles after the request and go straight
+  // into registers. The step registers load every cycle and hold a
+  // step's pair in the cycle after its odd value arrived.
   logic              read_valid1;
   logic              read_odd1;
   logic              read_valid2;
   logic              read_odd2;
+  logic              read_valid3;
+  logic              read_odd3;
   logic signed [6:0] previous_la;
   logic              step_valid;
   logic signed [6:0] step_la0;
   logic signed [6:0] step_la1;
-  logic signed [7:0] step_sum;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,21 +251,23 @@ module outer_decoder
       read_odd1   <= 1'b0;
       read_valid2 <= 1'b0;
       read_odd2   <= 1'b0;
+      read_valid3 <= 1'b0;
+      read_odd3   <= 1'b0;
       previous_la <= '0;
       step_valid  <= 1'b0;
       step_la0    <= '0;
       step_la1    <= '0;
-      step_sum    <= '0;
     end else begin
       read_valid1 <= rd_en;
       read_odd1   <= rd_odd;
       read_valid2 <= read_valid1;
       read_odd2   <= read_odd1;
+      read_valid3 <= read_valid2;
+      read_odd3   <= read_odd2;
       previous_la <= rd_value;
-      step_valid  <= read_valid2 && read_odd2;
+      step_valid  <= read_valid3 && read_odd3;
       step_la0    <= previous_la;
       step_la1    <= rd_value;
-      step_sum    <= 8'(previous_la) + 8'($signed(rd_value));
     end
   end
 
@@ -267,6 +275,8 @@ module outer_decoder
   // Forward recursion
   // ---------------------------------------------------------------
 
+  // A step takes two cycles, one for the branch sums and one for the
+  // max-star, which fits because steps are two cycles apart.
   logic [9:0]  alpha [4];
   logic [26:0] alpha_stored;
   logic [26:0] alpha_start;
@@ -286,9 +296,37 @@ module outer_decoder
     assign alpha_start = first_iter ? 27'd0 : alpha_start_in;
   end
 
-  assign forward_sum = 10'(step_sum);
   assign forward_la0 = 10'(step_la0);
   assign forward_la1 = 10'(step_la1);
+  assign forward_sum = forward_la0 + forward_la1;
+
+  logic       forward_update;
+  logic [9:0] alpha1_sum;
+  logic [9:0] alpha0_sum;
+  logic [9:0] alpha2_la1;
+  logic [9:0] alpha3_la0;
+  logic [9:0] alpha2_la0;
+  logic [9:0] alpha3_la1;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_update <= 1'b0;
+      alpha1_sum     <= '0;
+      alpha0_sum     <= '0;
+      alpha2_la1     <= '0;
+      alpha3_la0     <= '0;
+      alpha2_la0     <= '0;
+      alpha3_la1     <= '0;
+    end else begin
+      forward_update <= step_valid;
+      alpha1_sum     <= alpha[1] + forward_sum;
+      alpha0_sum     <= alpha[0] + forward_sum;
+      alpha2_la1     <= alpha[2] + forward_la1;
+      alpha3_la0     <= alpha[3] + forward_la0;
+      alpha2_la0     <= alpha[2] + forward_la0;
+      alpha3_la1     <= alpha[3] + forward_la1;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,20 +338,20 @@ module outer_decoder
       for (int s = 1; s < 4; s++) begin
         alpha[s] <= 10'($signed(alpha_start[9 * s - 9 +: 9]));
       end
-    end else if (step_valid) begin
-      alpha[0] <= maxs_mod(alpha[0], alpha[1] + forward_sum);
-      alpha[1] <= maxs_mod(alpha[2] + forward_la1, alpha[3] + forward_la0);
-      alpha[2] <= maxs_mod(alpha[0] + forward_sum, alpha[1]);
-      alpha[3] <= maxs_mod(alpha[2] + forward_la0, alpha[3] + forward_la1);
+    end else if (forward_update) begin
+      alpha[0] <= maxs_mod(alpha[0], alpha1_sum);
+      alpha[1] <= maxs_mod(alpha2_la1, alpha3_la0);
+      alpha[2] <= maxs_mod(alpha0_sum, alpha[1]);
+      alpha[3] <= maxs_mod(alpha2_la0, alpha3_la1);
     end
   end
 
-  // The last step of the share is taken at cycle 0 of the slot after
-  // the last window.
+  // The last step of the share ends at cycle 2 of the slot after the
+  // last window.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       alpha_end_out <= '0;
-    end else if (running && cycle == 6'd1 && slot == 7'(WINDOWS)) begin
+    end else if (running && cycle == 6'd3 && slot == 7'(WINDOWS)) begin
       alpha_end_out <= alpha_stored;
     end
   end
@@ -347,14 +385,14 @@ module outer_decoder
   // Backward recursion and extrinsic values
   // ---------------------------------------------------------------
 
-  // The backward metric of window slot-1 is loaded at cycle 0, from the
-  // bank word read at cycle 36 of the previous slot.
+  // The backward metric of window slot-1 is loaded at cycle 2, from the
+  // bank word read at cycle 37 of the previous slot.
   logic        beta_load;
   logic [26:0] beta_start;
   logic [26:0] beta_metric;
   logic [17:0] decisions;
 
-  assign beta_load = running && cycle == 6'd0 && slot >= 7'd1 && slot <= 7'(WINDOWS);
+  assign beta_load = running && cycle == 6'd2 && slot >= 7'd1 && slot <= 7'(WINDOWS);
 
   if (ENGINE == NUM_ENGINES - 1) begin : g_tail_end
     assign beta_start = (slot == 7'(WINDOWS)) ? KNOWN_STATE

@@ -24,7 +24,8 @@ module outer_window #(
   // ---------------------------------------------------------------
 
   // The forward recursion fills one set in rising step order while the
-  // backward recursion reads the other in falling order.
+  // backward recursion reads the other in falling order. A set is
+  // loaded for reading with the push of its last step.
   logic       write_set;
   logic [4:0] write_step;
   logic       read_set;
@@ -45,11 +46,17 @@ module outer_window #(
         write_step <= (write_step == 5'(STEPS - 1)) ? 5'd0 : write_step + 5'd1;
       end
       if (load) begin
-        read_set  <= !write_set;
+        read_set  <= write_set;
         read_step <= 5'(STEPS - 1);
       end else if (pop) begin
         read_step <= read_step - 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!load || (push && write_step == 5'(STEPS - 1)));
     end
   end
 

@@ -253,10 +253,10 @@ module outer_tb #(
   always @(posedge clk) begin
     if (rst_n && outer_mode) begin
       for (int b = 0; b < 4; b++) begin
-        if (u_store.cross_b_en[b]) begin
+        if (u_store.outer_b_cross[b]) begin
           for (int lane = 0; lane < 4; lane++) begin
-            if (u_store.cross_b_mask[b][8 * lane]) begin
-              writes[b][u_store.cross_b_addr[b]][lane]++;
+            if (u_store.b_mask[b][8 * lane]) begin
+              writes[b][u_store.b_addr[b]][lane]++;
             end
           end
         end

@@ -37,15 +37,15 @@ sees.
    ============================ ==============================================
    Item                         Value
    ============================ ==============================================
-   Information bits            2,486 (``u[0]`` to ``u[2485]``)
-   CRC field                   32 bits, ``u[2486]`` to ``u[2517]``
-   Tail bits                   2 zero bits, ``u[2518]`` and ``u[2519]``
-   Outer code                  rate 1/2, 4 states, generators 5 and 7 octal
-   Outer coded bits            5,040 (``v[0]`` to ``v[5039]``)
-   Interleaver                 QPP, ``pi(x) = (11 x + 210 x^2) mod 5040``
-   Accumulator                 ``c(n) = c(n-1) xor b(n)``, ``c(-1) = 0``
-   PPM                         32-ary, 5 bits a symbol, 8 guard slots
-   Symbols a codeword          1,008
+   Information bits             2,486 (``u[0]`` to ``u[2485]``)
+   CRC field                    32 bits, ``u[2486]`` to ``u[2517]``
+   Tail bits                    2 zero bits, ``u[2518]`` and ``u[2519]``
+   Outer code                   rate 1/2, 4 states, generators 5 and 7 octal
+   Outer coded bits             5,040 (``v[0]`` to ``v[5039]``)
+   Interleaver                  QPP, ``pi(x) = (11 x + 210 x^2) mod 5040``
+   Accumulator                  ``c(n) = c(n-1) xor b(n)``, ``c(-1) = 0``
+   PPM                          32-ary, 5 bits a symbol, 8 guard slots
+   Symbols a codeword           1,008
    ============================ ==============================================
 
 2.1 CRC

@@ -226,8 +226,8 @@ drives ahb_hreadyout 1 with OKAY responses. A transfer in the first
 cycle after ahb_hresetn rises is served. The core keeps decoding with
 the settings already taken, and the default settings reach the core
 through the crossing within 1 us of the release. An event counted while
-the fabric is in reset may or may not set its interrupt bit after the
-release, but the counters are always exact. Codewords whose beat 1
+the fabric is in reset, or within 1 us of its release, may or may not
+set its interrupt bit, but the counters are always exact. Codewords whose beat 1
 is accepted after that use the defaults. The counters reappear with the
 core's values within 1 us, and no interrupt is raised by the reset.
 
@@ -255,10 +255,8 @@ resource is given in the table below.
                                       increment, never a mix of bits.
    INT_STATUS cleared in the cycle    The new event wins and the bit stays set.
    in which an event sets it
-   Register written during a core     The register takes the value. The core may first
-   reset                              take the word already in flight, and takes the new
-                                      value within 300 ns of the release. Beat 1 then
-                                      follows the first row of this table.
+   Register written during a core     The register takes the value. The core takes it
+   reset                              after the release, before it accepts beat 1.
    Register written during a fabric   Not possible: no transfer is taken in reset.
    reset
    slot_last on a wrong beat          Framing error, section 2.3.

@@ -236,11 +236,17 @@ ends, because its acknowledge synchronizer is cleared by that reset and
 would otherwise let the held word reload while the receiver may still be
 loading it. Each reset is taken to last at least two fabric cycles.
 
+The first word that a receiver loads after its own reset may have been
+held since before that reset. The core therefore counts the
+configuration as taken only at the second word after a core reset, and
+the fabric lets the first two status words after a fabric reset only
+load the reference copy of the counters.
+
 Interrupt events are found by the fabric from the counters. When a
 received status word holds a CODEWORDS, CRC_FAILS or FRAMING_ERRORS count
 other than the previous word's, the matching interrupt status bit is set.
-The first status word after a fabric reset, and every word whose fresh
-flag is set, only loads the reference copy and sets no bit. The core sets
+The first two status words after a fabric reset, and every word whose
+fresh flag is set, only load the reference copy and set no bit. The core sets
 the fresh flag in its first status word after a core reset. Neither reset
 alone can therefore create an event.
 

@@ -163,7 +163,7 @@ module ahb_regs (
   logic [105:0] status_word;
   logic         status_load;
   logic         status_new;
-  logic         reference_valid;
+  logic [1:0]   words_seen;
   logic [95:0]  previous_counts;
   logic [31:0]  codewords;
   logic [31:0]  crc_fails;
@@ -201,16 +201,18 @@ module ahb_regs (
 
   // Reference counts
   // The previous word's counts trail the received word by one cycle, which is the cycle in which they are compared.
+  // The first word after a fabric reset may have been held by the core since before that reset, so the first two
+  // words only load the reference.
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       status_new      <= 1'b0;
-      reference_valid <= 1'b0;
+      words_seen      <= 2'd0;
       previous_counts <= '0;
     end else begin
       status_new      <= status_load;
       previous_counts <= status_word[95:0];
-      if (status_new) begin
-        reference_valid <= 1'b1;
+      if (status_new && words_seen != 2'd2) begin
+        words_seen <= words_seen + 2'd1;
       end
     end
   end
@@ -229,7 +231,7 @@ module ahb_regs (
   assign count_changed[2] = framing_errors != previous_counts[95:64];
 
   // A new event wins over a clear in the same cycle
-  assign int_set   = (status_new && reference_valid && !status_fresh) ? count_changed : 3'b000;
+  assign int_set   = (status_new && words_seen == 2'd2 && !status_fresh) ? count_changed : 3'b000;
   assign int_clear = (write_pending && address == ADDR_INT_STATUS) ? ahb_hwdata[2:0] : 3'b000;
 
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin

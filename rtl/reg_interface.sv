@@ -81,6 +81,7 @@ module reg_interface (
   logic        config_load;
   logic        status_start;
   logic        status_fresh;
+  logic        config_seen;
   logic [31:0] codewords;
   logic [31:0] crc_fails;
   logic [31:0] framing_errors;
@@ -121,11 +122,19 @@ module reg_interface (
   );
 
   // Start rule
+  // The first word after a core reset may have been held since before the reset, so only the second word, whose
+  // transfer starts after the release, sets cfg_taken.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_taken <= 1'b0;
-    end else if (config_load || (core_settled && !fabric_alive_seen)) begin
-      cfg_taken <= 1'b1;
+      config_seen <= 1'b0;
+      cfg_taken   <= 1'b0;
+    end else begin
+      if (config_load) begin
+        config_seen <= 1'b1;
+      end
+      if ((config_load && config_seen) || (core_settled && !fabric_alive_seen)) begin
+        cfg_taken <= 1'b1;
+      end
     end
   end
 

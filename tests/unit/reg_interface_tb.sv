@@ -653,7 +653,6 @@ module reg_interface_tb;
     logic [7:0]  old_scale;
     real         release_time;
     bit          taken_seen;
-    bit          early_taken;
 
     write_config(CTRL,       32'h0000_0000,                 "core reset set-up");
     write_config(SCALE,      {24'd0, programmed_scale},     "core reset set-up");
@@ -692,16 +691,12 @@ module reg_interface_tb;
     while (!taken_seen && $realtime - release_time <= CONFIG_LIMIT) begin
       @(negedge core_clk);
       taken_seen = cfg_taken === 1'b1;
-      if (!taken_seen) begin
-        check(cfg_scale === 8'h10, "cfg_scale left the default before cfg_taken");
-      end
     end
     check(taken_seen, "cfg_taken did not rise after core reset");
     $display("core reset with %0d events: cfg_taken %0.1f ns after release, cfg_scale 0x%02h", events,
              $realtime - release_time, cfg_scale);
     if (write_in_reset) begin
-      early_taken = cfg_scale === old_scale;
-      check(early_taken || cfg_scale === model_scale, "core reset: cfg_scale neither the old nor the new value");
+      check(cfg_scale === model_scale, "core reset: a write made in the core reset missed the first taken word");
       check(cfg_rx_enable === model_rx_enable && cfg_iter_limit === model_iter_limit
             && cfg_early_stop === model_early_stop, "core reset: settings other than SCALE lost");
       expect_core_config(release_time, "write in core reset");

@@ -546,10 +546,11 @@ half followed by one outer half. The iteration limit of the codeword is
 its sampled ITER_LIMIT (0 read as 1, above 10 read as 10).
 
 After each outer half except the one that reaches the limit, the next
-inner half starts. During its first four windows the controller reads
-the 140 decision words back in bit order (bank 0 words 398 to 432, then
+inner half starts. When the codeword's sampled EARLY_STOP is set, the
+controller reads the 140 decision words back during its first four
+windows, in bit order (bank 0 words 398 to 432, then
 banks 1, 2 and 3, section 12.1) and checks the CRC over ``u[0]`` to
-``u[2517]``. If the codeword's sampled EARLY_STOP is set and the check
+``u[2517]``. If the check
 passes, the running inner half is abandoned at once and the output
 phase starts. The inner half being abandoned always belongs to the
 codeword that passed.

@@ -32,23 +32,32 @@ module inner_lane_queue #(
   // ---------------------------------------------------------------
 
   // The five values of symbol l start at lane l mod 4 of word 5l div 4
-  // and always reach into the next word.
+  // and always reach into the next word. The symbol holds for the four
+  // cycles of its stage, so its place is taken a cycle before the push.
   logic [10:0]     first_bit;
-  logic [8:0]      low_addr;
-  logic [1:0]      offset;
+  logic [8:0]      low_addr_q;
+  logic [1:0]      offset_q;
   logic [7:0][6:0] placed_data;
   logic [7:0]      placed_lanes;
 
   assign first_bit = {1'b0, symbol, 2'b00} + 11'(symbol);
-  assign low_addr  = first_bit[10:2];
-  assign offset    = first_bit[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_addr_q <= '0;
+      offset_q   <= '0;
+    end else begin
+      low_addr_q <= first_bit[10:2];
+      offset_q   <= first_bit[1:0];
+    end
+  end
 
   always_comb begin
     placed_data  = '0;
     placed_lanes = '0;
     for (int i = 0; i < 5; i++) begin
-      placed_data[3'(offset) + 3'(i)]  = extrinsic[i];
-      placed_lanes[3'(offset) + 3'(i)] = 1'b1;
+      placed_data[3'(offset_q) + 3'(i)]  = extrinsic[i];
+      placed_lanes[3'(offset_q) + 3'(i)] = 1'b1;
     end
   end
 
@@ -66,17 +75,17 @@ module inner_lane_queue #(
 
   always_comb begin
     if (DESCENDING) begin
-      lead.addr   = low_addr + 9'd1;
+      lead.addr   = low_addr_q + 9'd1;
       lead.lanes  = placed_lanes[7:4];
       lead.data   = placed_data[7:4];
-      trail.addr  = low_addr;
+      trail.addr  = low_addr_q;
       trail.lanes = placed_lanes[3:0];
       trail.data  = placed_data[3:0];
     end else begin
-      lead.addr   = low_addr;
+      lead.addr   = low_addr_q;
       lead.lanes  = placed_lanes[3:0];
       lead.data   = placed_data[3:0];
-      trail.addr  = low_addr + 9'd1;
+      trail.addr  = low_addr_q + 9'd1;
       trail.lanes = placed_lanes[7:4];
       trail.data  = placed_data[7:4];
     end

@@ -4,19 +4,17 @@
 
 module inner_llr_lane
   import scppm_pkg::*;
-#(
-  parameter bit FORWARD = 1'b1
-) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic [1:0]           phase,
-  input  logic [7:0][9:0]      branch0,
-  input  logic [4:0][6:0]      apriori,
-  input  logic [1:0][9:0]      live_metric,
-  input  logic [8:0]           other_stored,
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [3:0]            phase_is,
+  input  logic [7:0][9:0]       branch0,
+  input  logic [4:0][6:0]       apriori,
+  input  logic [8:0]            parity_term,
+  input  logic [8:0]            state_term,
   input  logic [4:0][1:0][10:0] lane_sum,
   output logic [4:0][1:0][10:0] lane_next,
-  output logic [4:0][6:0]      extrinsic
+  output logic [4:0][6:0]       extrinsic
 );
 
   function automatic logic [10:0] pair(input logic [10:0] a, input logic [10:0] b);
@@ -39,7 +37,7 @@ module inner_llr_lane
     end else begin
       branch_delay_q <= {branch_delay_q[2:0], branch0};
 
-      if (phase == 2'd1) begin
+      if (phase_is[1]) begin
         apriori_q <= {apriori_q[1:0], apriori};
       end
     end
@@ -52,37 +50,46 @@ module inner_llr_lane
   // Branch sum n = 8 s + k is x(k) + s (A1 +- La0) + k0 B1. Since
   // maxs(a + c, b + c) = maxs(a, b) + c, the state 1 nodes of a group are
   // the state 0 nodes plus the step A1 +- La0, and a node that joins both
-  // states is the state 0 node plus the gain maxs(0, step).
-  logic signed [8:0] live_stored;
-  logic signed [8:0] state_term;
-  logic signed [8:0] parity_term;
-  logic [8:0]        parity_q;
-  logic [1:0][9:0]   step_q;
-  logic [1:0][9:0]   fold_step_q;
-  logic [1:0][8:0]   fold_gain_q;
+  // states is the state 0 node plus the gain maxs(0, step). The parity
+  // term B1 is taken at phi 2 and the state term A1 at phi 3. Groups 0
+  // and 1 take the + step, groups 2 and 3 the - step.
+  logic [8:0]      parity_q;
+  logic [1:0][9:0] step_q;
+  logic [9:0]      step_high_q;
+  logic [8:0]      gain_high_q;
+  logic [9:0]      term_step_q;
+  logic [8:0]      term_gain_q;
 
-  assign live_stored = sat9(live_metric[1] - live_metric[0]);
-  assign state_term  = FORWARD ? live_stored : other_stored;
-  assign parity_term = FORWARD ? other_stored : live_stored;
+  function automatic logic [8:0] gain(input logic [9:0] step);
+    return 9'(pair(11'd0, 11'(signed'(step))));
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_q    <= '0;
       step_q      <= '0;
-      fold_step_q <= '0;
-      fold_gain_q <= '0;
+      step_high_q <= '0;
+      gain_high_q <= '0;
+      term_step_q <= '0;
+      term_gain_q <= '0;
     end else begin
-      if (phase == 2'd2) begin
-        parity_q  <= parity_term;
-        step_q[0] <= 10'(state_term) + 10'(signed'(apriori_q[0][0]));
-        step_q[1] <= 10'(state_term) - 10'(signed'(apriori_q[0][0]));
+      if (phase_is[2]) begin
+        parity_q <= parity_term;
       end
 
-      if (phase == 2'd1) begin
-        fold_step_q <= step_q;
-        for (int h = 0; h < 2; h++) begin
-          fold_gain_q[h] <= 9'(pair(11'd0, 11'(signed'(step_q[h]))));
-        end
+      if (phase_is[3]) begin
+        step_q[0] <= 10'(signed'(state_term)) + 10'(signed'(apriori_q[0][0]));
+        step_q[1] <= 10'(signed'(state_term)) - 10'(signed'(apriori_q[0][0]));
+      end
+
+      if (phase_is[0]) begin
+        step_high_q <= step_q[1];
+        gain_high_q <= gain(step_q[1]);
+        term_step_q <= step_q[0];
+        term_gain_q <= gain(step_q[0]);
+      end else if (phase_is[2]) begin
+        term_step_q <= step_high_q;
+        term_gain_q <= gain_high_q;
       end
     end
   end
@@ -91,11 +98,22 @@ module inner_llr_lane
   // State 0 branch sums and first tree level
   // ---------------------------------------------------------------
 
-  logic [7:0][10:0] branch_sum;
+  // Branch sum k is branch k plus the parity term for odd k. Each pair
+  // joins an even and an odd sum, so the parity term goes into the
+  // max-star difference instead of a sum ahead of it. A branch metric
+  // and the parity term always fit in 11 bits together.
+  function automatic logic [10:0] sum_pair(input logic [11:0] a, input logic [11:0] x,
+                                           input logic [11:0] b, input logic [11:0] y);
+    return 11'(maxs_offset(a, x, b, y));
+  endfunction
+
+  logic [7:0][11:0] branch;
+  logic [7:0][11:0] offset;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      branch_sum[k] = 11'(signed'(branch_delay_q[3][k])) + (k[0] ? 11'(signed'(parity_q)) : 11'd0);
+      branch[k] = 12'(signed'(branch_delay_q[3][k]));
+      offset[k] = k[0] ? 12'(signed'(parity_q)) : 12'd0;
     end
   end
 
@@ -106,19 +124,19 @@ module inner_llr_lane
     if (!rst_n) begin
       level1_q <= '0;
     end else begin
-      level1_q[0] <= pair(branch_sum[0], branch_sum[1]);
-      level1_q[1] <= pair(branch_sum[2], branch_sum[3]);
-      level1_q[2] <= pair(branch_sum[4], branch_sum[5]);
-      level1_q[3] <= pair(branch_sum[6], branch_sum[7]);
-      level1_q[4] <= pair(branch_sum[0], branch_sum[3]);
-      level1_q[5] <= pair(branch_sum[4], branch_sum[7]);
-      level1_q[6] <= pair(branch_sum[1], branch_sum[2]);
-      level1_q[7] <= pair(branch_sum[5], branch_sum[6]);
+      level1_q[0] <= sum_pair(branch[0], offset[0], branch[1], offset[1]);
+      level1_q[1] <= sum_pair(branch[2], offset[2], branch[3], offset[3]);
+      level1_q[2] <= sum_pair(branch[4], offset[4], branch[5], offset[5]);
+      level1_q[3] <= sum_pair(branch[6], offset[6], branch[7], offset[7]);
+      level1_q[4] <= sum_pair(branch[0], offset[0], branch[3], offset[3]);
+      level1_q[5] <= sum_pair(branch[4], offset[4], branch[7], offset[7]);
+      level1_q[6] <= sum_pair(branch[1], offset[1], branch[2], offset[2]);
+      level1_q[7] <= sum_pair(branch[5], offset[5], branch[6], offset[6]);
     end
   end
 
   // ---------------------------------------------------------------
-  // Second and third tree levels
+  // Second tree level
   // ---------------------------------------------------------------
 
   // Slots 0-3, slots 4-7, bit 3 value 0 and 1, bit 4 value 0 and 1
@@ -137,78 +155,110 @@ module inner_llr_lane
     end
   end
 
-  // The state 0 tree, then the second level one cycle later
-  logic [6:0][10:0] level3_q;
+  // ---------------------------------------------------------------
+  // Group selects
+  // ---------------------------------------------------------------
+
+  // The selects of the next cycle are registered here, so that the data
+  // paths see registers of small fanout. In the first cycle after a gap
+  // of the lane clock they may be stale, which only touches symbols of
+  // the first half, whose values are never written.
+  logic term_high_q;
+  logic term_odd_q;
+  logic loop_load_q;
+  logic bit1_value_q;
+  logic bit1_first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level3_q <= '0;
+      term_high_q  <= 1'b0;
+      term_odd_q   <= 1'b0;
+      loop_load_q  <= 1'b0;
+      bit1_value_q <= 1'b0;
+      bit1_first_q <= 1'b0;
     end else begin
-      level3_q <= {level2_q, pair(level2_q[0], level2_q[1])};
+      term_high_q  <= phase_is[2] || phase_is[3];
+      term_odd_q   <= phase_is[1] || phase_is[3];
+      loop_load_q  <= phase_is[1];
+      bit1_value_q <= phase_is[2] || phase_is[3];
+      bit1_first_q <= phase_is[1] || phase_is[2];
     end
   end
 
   // ---------------------------------------------------------------
-  // Group terms and accumulate loops
+  // Group terms, the state 0 tree with the step or the gain
   // ---------------------------------------------------------------
 
-  logic [1:0]             fold_group;
-  logic [10:0]            fold_step;
-  logic [10:0]            fold_gain;
+  // Group g reaches this level at phi g + 1 and the accumulate loops
+  // one cycle later.
+  logic [11:0]            tree0;
+  logic [11:0]            tree1;
   logic [10:0]            state0;
   logic [10:0]            state1;
   logic [10:0]            both_states;
-  logic [4:0][1:0][10:0]  group_term;
+  logic [10:0]            slot_gain;
+  logic [1:0][10:0]       bit0_term_q;
+  logic [10:0]            both_term_q;
+  logic [2:0][1:0][10:0]  slot_term_q;
 
-  assign fold_group  = phase + 2'd2;
-  assign fold_step   = 11'(signed'(fold_step_q[fold_group[1]]));
-  assign fold_gain   = 11'(fold_gain_q[fold_group[1]]);
-  assign state0      = level3_q[0];
-  assign state1      = state0 + fold_step;
-  assign both_states = state0 + fold_gain;
+  assign tree0       = 12'(signed'(level2_q[0]));
+  assign tree1       = 12'(signed'(level2_q[1]));
+  assign state0      = pair(level2_q[0], level2_q[1]);
+  assign state1      = 11'(maxs_plus(tree0, tree1, 12'(signed'(term_step_q))));
+  assign both_states = 11'(maxs_plus(tree0, tree1, 12'(term_gain_q)));
+  assign slot_gain   = 11'(term_gain_q);
 
-  always_comb begin
-    // bit 0: the branches of state q1 xor v
-    group_term[0][0] = fold_group[1] ? state1 : state0;
-    group_term[0][1] = fold_group[1] ? state0 : state1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit0_term_q <= '0;
+      both_term_q <= '0;
+      slot_term_q <= '0;
+    end else begin
+      // bit 0: the branches of state q1 xor v
+      bit0_term_q[0] <= term_high_q ? state1 : state0;
+      bit0_term_q[1] <= term_high_q ? state0 : state1;
 
-    // bit 1: all sixteen branches or none
-    group_term[1][0] = both_states;
-    group_term[1][1] = both_states;
+      // bit 1: all sixteen branches or none
+      both_term_q <= both_states;
 
-    // bit 2: slots with k2 = v xor q0
-    group_term[2][0] = (fold_group[0] ? level3_q[2] : level3_q[1]) + fold_gain;
-    group_term[2][1] = (fold_group[0] ? level3_q[1] : level3_q[2]) + fold_gain;
+      // bit 2: slots with k2 = v xor q0
+      slot_term_q[0][0] <= (term_odd_q ? level2_q[1] : level2_q[0]) + slot_gain;
+      slot_term_q[0][1] <= (term_odd_q ? level2_q[0] : level2_q[1]) + slot_gain;
 
-    // bits 3 and 4
-    group_term[3][0] = level3_q[3] + fold_gain;
-    group_term[3][1] = level3_q[4] + fold_gain;
-    group_term[4][0] = level3_q[5] + fold_gain;
-    group_term[4][1] = level3_q[6] + fold_gain;
+      // bits 3 and 4
+      slot_term_q[1][0] <= level2_q[2] + slot_gain;
+      slot_term_q[1][1] <= level2_q[3] + slot_gain;
+      slot_term_q[2][0] <= level2_q[4] + slot_gain;
+      slot_term_q[2][1] <= level2_q[5] + slot_gain;
+    end
   end
+
+  // ---------------------------------------------------------------
+  // Accumulate loops
+  // ---------------------------------------------------------------
+
+  logic [4:0][1:0][10:0] group_term;
+
+  assign group_term = {slot_term_q, both_term_q, both_term_q, bit0_term_q};
 
   // Bit 1 has members in groups 0 and 3 for value 0 and in groups 1 and 2
   // for value 1, so its two loops share one max-star.
-  logic        bit1_value;
-  logic        bit1_first;
   logic [10:0] bit1_fold;
 
-  assign bit1_value = fold_group[1] ^ fold_group[0];
-  assign bit1_first = !fold_group[1];
-  assign bit1_fold  = pair(lane_sum[1][bit1_value], both_states);
+  assign bit1_fold = pair(lane_sum[1][bit1_value_q], both_term_q);
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       for (int v = 0; v < 2; v++) begin
         if (i == 1) begin
-          if (v[0] != bit1_value) begin
+          if (v[0] != bit1_value_q) begin
             lane_next[i][v] = lane_sum[i][v];
-          end else if (bit1_first) begin
-            lane_next[i][v] = both_states;
+          end else if (bit1_first_q) begin
+            lane_next[i][v] = both_term_q;
           end else begin
             lane_next[i][v] = bit1_fold;
           end
-        end else if (fold_group == 2'd0) begin
+        end else if (loop_load_q) begin
           lane_next[i][v] = group_term[i][v];
         end else begin
           lane_next[i][v] = pair(lane_sum[i][v], group_term[i][v]);
@@ -218,13 +268,17 @@ module inner_llr_lane
   end
 
   // ---------------------------------------------------------------
-  // Extrinsic values, final at phi 2
+  // Extrinsic values, final at phi 2 and held from phi 3
   // ---------------------------------------------------------------
 
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      extrinsic[i] = sat63(13'(signed'(lane_sum[i][1])) - 13'(signed'(lane_sum[i][0]))
-                           - 13'(signed'(apriori_q[2][i])));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extrinsic <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        extrinsic[i] <= sat63(13'(signed'(lane_sum[i][1])) - 13'(signed'(lane_sum[i][0]))
+                              - 13'(signed'(apriori_q[2][i])));
+      end
     end
   end
 

@@ -11,7 +11,7 @@ module inner_recursion
   input  logic                rst_n,
   input  logic [7:0][9:0]     branch0,
   input  logic [6:0]          state_step,
-  input  logic                accumulate_load,
+  input  logic                load_next,
   input  logic [1:0][9:0]     metric,
   output logic [1:0][9:0]     metric_next
 );
@@ -31,7 +31,6 @@ module inner_recursion
   logic [1:0][1:0][9:0]      pair_q;
   logic [6:0]                step_q;
   logic [1:0][1:0][9:0]      group_q;
-  logic [1:0][9:0]           group_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,15 +45,10 @@ module inner_recursion
       step_q <= state_step;
 
       for (int t = 0; t < 2; t++) begin
-        group_q[0][t] <= group_term[t];
-        group_q[1][t] <= group_term[t] + 10'(signed'(step_q));
+        group_q[0][t] <= pair(pair_q[t][0], pair_q[t][1]);
+        group_q[1][t] <= 10'(maxs_plus(12'(signed'(pair_q[t][0])), 12'(signed'(pair_q[t][1])),
+                                       12'(signed'(step_q))));
       end
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      group_term[t] = pair(pair_q[t][0], pair_q[t][1]);
     end
   end
 
@@ -62,15 +56,19 @@ module inner_recursion
   // Accumulate loop
   // ---------------------------------------------------------------
 
+  // The first group of a symbol is loaded in the cycle after load_next
+  logic                 load_q;
   logic [1:0][1:0][9:0] transition_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_q       <= 1'b0;
       transition_q <= '0;
     end else begin
+      load_q <= load_next;
       for (int s = 0; s < 2; s++) begin
         for (int t = 0; t < 2; t++) begin
-          if (accumulate_load) begin
+          if (load_q) begin
             transition_q[s][t] <= group_q[s][t];
           end else begin
             transition_q[s][t] <= pair(transition_q[s][t], group_q[s][t]);
@@ -84,13 +82,33 @@ module inner_recursion
   // State update
   // ---------------------------------------------------------------
 
+  // maxs_mod(m0 + t0, m1 + t1) takes its choice and correction from the
+  // difference (m0 - m1) + (t0 - t1). The metrics hold for four cycles,
+  // so their difference is registered and the update needs one
+  // three-input sum before the correction.
+  logic [9:0] difference_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_q <= '0;
+    end else begin
+      difference_q <= metric[0] - metric[1];
+    end
+  end
+
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      if (FORWARD) begin
-        metric_next[x] = maxs_mod(metric[0] + transition_q[0][x], metric[1] + transition_q[1][x]);
-      end else begin
-        metric_next[x] = maxs_mod(metric[0] + transition_q[x][0], metric[1] + transition_q[x][1]);
-      end
+      logic [9:0] term0;
+      logic [9:0] term1;
+      logic [9:0] sum0;
+      logic [9:0] sum1;
+      logic [9:0] d;
+      term0          = FORWARD ? transition_q[0][x] : transition_q[x][0];
+      term1          = FORWARD ? transition_q[1][x] : transition_q[x][1];
+      sum0           = metric[0] + term0;
+      sum1           = metric[1] + term1;
+      d              = difference_q + term0 - term1;
+      metric_next[x] = (d[9] ? sum1 : sum0) + 10'(corr(13'(signed'(d))));
     end
   end
 

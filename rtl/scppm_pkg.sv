@@ -45,6 +45,45 @@ package scppm_pkg;
   endfunction
 
   // ---------------------------------------------------------------
+  // Inner calendar
+  // ---------------------------------------------------------------
+
+  // Position of one cycle of the inner half and its decoded times
+  typedef struct packed {
+    logic       running;
+    logic [3:0] window;
+    logic [5:0] symbol_time;
+    logic [1:0] phase;
+    logic [3:0] phase_is;
+    logic       symbol;
+    logic       first_half;
+    logic       second_half;
+    logic       start_time;
+    logic       crossing_time;
+    logic       metric_time;
+    logic       half_end;
+  } inner_time_t;
+
+  // Requests that one cycle of the inner half may make
+  typedef struct packed {
+    logic       slot_rd;
+    logic [7:0] slot_row;
+    logic       upper_bank;
+    logic       a_read;
+    logic [8:0] a_addr;
+    logic [1:0] a_offset;
+    logic       end_read;
+    logic       pair_write;
+    logic       metric_read;
+    logic [8:0] b_addr;
+    logic       drain_slot;
+    logic       fwd_slot;
+    logic       bwd_slot;
+    logic       pop_upper_bank;
+    logic       read_back;
+  } inner_slots_t;
+
+  // ---------------------------------------------------------------
   // Max-star
   // ---------------------------------------------------------------
 
@@ -74,6 +113,26 @@ package scppm_pkg;
     logic signed [12:0] d;
     d = 13'(a) - 13'(b);
     return (d[12] ? b : a) + 12'(corr(d));
+  endfunction
+
+  // maxs(a, b) + c, with c added to both arms ahead of the choice
+  function automatic logic signed [11:0] maxs_plus(input logic signed [11:0] a,
+                                                   input logic signed [11:0] b,
+                                                   input logic signed [11:0] c);
+    logic signed [12:0] d;
+    d = 13'(a) - 13'(b);
+    return (d[12] ? b + c : a + c) + 12'(corr(d));
+  endfunction
+
+  // maxs(a + x, b + y), with the offsets summed into the difference. Both
+  // sums must fit in 12 bits.
+  function automatic logic signed [11:0] maxs_offset(input logic signed [11:0] a,
+                                                     input logic signed [11:0] x,
+                                                     input logic signed [11:0] b,
+                                                     input logic signed [11:0] y);
+    logic signed [12:0] d;
+    d = 13'(a) + 13'(x) - 13'(b) - 13'(y);
+    return (d[12] ? b + y : a + x) + 12'(corr(d));
   endfunction
 
   // Modulo arithmetic on 10-bit state metrics

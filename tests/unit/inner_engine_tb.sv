@@ -401,7 +401,8 @@ module inner_engine_tb;
   // Half runs
   // ---------------------------------------------------------------
 
-  task automatic start_half(input bit first);
+  // An abandon in the start cycle loses to the start
+  task automatic start_half(input bit first, input bit with_abandon = 1'b0);
     // Row reads fall on even cycles, so the start pulse goes on an odd one
     @(negedge clk);
     while (cycle[0] == 1'b0) begin
@@ -409,18 +410,20 @@ module inner_engine_tb;
     end
     first_iter = first;
     start      = 1'b1;
+    abandon    = with_abandon;
     @(negedge clk);
     start      = 1'b0;
+    abandon    = 1'b0;
   endtask
 
-  task automatic run_half(input int iteration);
+  task automatic run_half(input int iteration, input bit with_abandon = 1'b0);
     int waited;
     for (int b = 0; b < 4; b++) begin
       for (int word = 0; word < BANK_WORDS; word++) begin
         snapshot[b][word] = bank[b][word];
       end
     end
-    start_half(iteration == 1);
+    start_half(iteration == 1, with_abandon);
     waited = 0;
     while (!done[0] && waited < 2 * HALF_CYCLES) begin
       @(negedge clk);
@@ -435,10 +438,10 @@ module inner_engine_tb;
     compare_half(iteration);
   endtask
 
-  // Abandon in the middle of a later half, then see that nothing moves
-  task automatic abandon_half();
+  // Abandon a later half after so many cycles, then see that nothing moves
+  task automatic abandon_half(input int delay);
     start_half(1'b0);
-    repeat (3 * 172 + 120) @(negedge clk);
+    repeat (delay) @(negedge clk);
     abandon = 1'b1;
     @(negedge clk);
     abandon   = 1'b0;
@@ -450,7 +453,7 @@ module inner_engine_tb;
         fail($sformatf("engine %0d does not return to idle after abandon", e));
       end
     end
-    $display("abandon: engines idle, no request after the abandon cycle");
+    $display("abandon after %0d cycles: engines idle, no request after the abandon cycle", delay + 1);
   endtask
 
   // ---------------------------------------------------------------
@@ -500,14 +503,22 @@ module inner_engine_tb;
       run_half(iteration);
     end
 
-    // An abandoned half, then the first iteration again from fresh banks
-    abandon_half();
+    // Halves abandoned in the first cycle, at a window end, in the first
+    // and second half of a window, in the drain and in the last cycle,
+    // then the first iteration again from fresh banks with an abandon in
+    // its start cycle
+    abandon_half(0);
+    abandon_half(171);
+    abandon_half(2 * 172 + 40);
+    abandon_half(3 * 172 + 120);
+    abandon_half(HALF_CYCLES - 30);
+    abandon_half(HALF_CYCLES - 1);
     for (int b = 0; b < 4; b++) begin
       for (int word = 0; word < BANK_WORDS; word++) begin
         bank[b][word] = $urandom;
       end
     end
-    run_half(1);
+    run_half(1, 1'b1);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,0 +1,1550 @@
+// ---------------------------------------------------------------
+// scppm_dec_tb.sv : self-checking top-level testbench
+// ---------------------------------------------------------------
+
+module scppm_dec_tb;
+
+  import scppm_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------
+  // Expectation sets
+  // ---------------------------------------------------------------
+
+  localparam int CASE_A = 0;
+  localparam int CASE_F = 1;
+
+  localparam int SET_A_FULL  = 0;
+  localparam int SET_A_EARLY = 1;
+  localparam int SET_A_LIM1  = 2;
+  localparam int SET_A_S0    = 3;
+  localparam int SET_A_S255  = 4;
+  localparam int SET_F_FULL  = 5;
+  localparam int SET_COUNT   = 6;
+
+  localparam int SET_WORDS   = 4 * WORDS_PER_CODEWORD;
+  localparam int CASE_BEATS  = 4 * BEATS_PER_CODEWORD;
+
+  // ---------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        slot_valid;
+  logic        slot_ready;
+  logic [95:0] slot_data;
+  logic        slot_last;
+  logic        dec_valid;
+  logic        dec_ready;
+  logic [31:0] dec_data;
+  logic        dec_last;
+  logic        ahb_hclk;
+  logic        ahb_hresetn;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  scppm_dec dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .slot_valid    (slot_valid),
+    .slot_ready    (slot_ready),
+    .slot_data     (slot_data),
+    .slot_last     (slot_last),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data),
+    .dec_last      (dec_last),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  slot_source source (
+    .clk        (core_clk),
+    .slot_ready (slot_ready),
+    .slot_valid (slot_valid),
+    .slot_data  (slot_data),
+    .slot_last  (slot_last)
+  );
+
+  dec_sink sink (
+    .clk       (core_clk),
+    .dec_valid (dec_valid),
+    .dec_data  (dec_data),
+    .dec_last  (dec_last),
+    .dec_ready (dec_ready)
+  );
+
+  ahb_master bus (
+    .hclk      (ahb_hclk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // ---------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------
+
+  string       test_name;
+  int          engines;
+  realtime     core_period;
+  realtime     ahb_period;
+  longint      watchdog_cycles;
+
+  logic [95:0] slot_memory   [2 * CASE_BEATS];
+  logic [31:0] expect_memory [SET_COUNT * SET_WORDS];
+  logic [31:0] scale_memory  [1];
+  logic [7:0]  case_scale    [2];
+  bit          set_loaded    [SET_COUNT];
+  int          case_codewords [2];
+
+  // registers as last written, with the defaults after a fabric reset
+  logic [31:0] reg_ctrl;
+  logic [7:0]  reg_scale;
+  logic [3:0]  reg_limit;
+  logic        reg_early;
+  logic [2:0]  reg_int_enable;
+  realtime     config_time;
+
+  // expected core state since the last core reset
+  int          next_sequence;
+  bit          framing_pending;
+  longint      count_codewords;
+  longint      count_crc_fails;
+  longint      count_framing;
+  bit          framing_event;
+  longint      decoded_from;
+  longint      crc_fail_from;
+  longint      last_first_beat;
+  longint      sent_at_core_reset;
+
+  // last beat of every codeword queued since time 0, in output order
+  longint      codeword_last_beat [$];
+
+  bit          started;
+  bit          irq_quiet;
+  bit          core_checking;
+  bit          ahb_checking;
+
+  logic [11:0] unmapped_addresses  [5];
+  logic [11:0] read_only_addresses [5];
+
+  initial begin
+    engines             = 4;
+    core_period         = 7.692;
+    ahb_period          = 20.0;
+    watchdog_cycles     = 400000;
+    reg_ctrl            = 32'h1;
+    reg_scale           = 8'h10;
+    reg_limit           = 4'hA;
+    reg_early           = 0;
+    reg_int_enable      = 3'b000;
+    config_time         = 0.0;
+    next_sequence       = 0;
+    framing_pending     = 0;
+    count_codewords     = 0;
+    count_crc_fails     = 0;
+    count_framing       = 0;
+    framing_event       = 0;
+    decoded_from        = 0;
+    crc_fail_from       = 0;
+    last_first_beat     = 0;
+    sent_at_core_reset  = 0;
+    started             = 0;
+    irq_quiet           = 0;
+    core_checking       = 0;
+    ahb_checking        = 0;
+    unmapped_addresses  = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    read_only_addresses = '{REG_ID, REG_STATUS, REG_CODEWORDS, REG_CRC_FAILS, REG_FRAMING_ERRORS};
+    for (int s = 0; s < SET_COUNT; s++)
+      set_loaded[s] = 0;
+
+    core_clk    = 0;
+    ahb_hclk    = 0;
+    core_rst_n  = 1;
+    ahb_hresetn = 1;
+    scan_en     = 0;
+    scan_mode   = 0;
+    scan_in     = '0;
+  end
+
+  // ---------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------
+
+  initial begin
+    #1.0;
+    forever #(0.5 * core_period) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts off the core grid to keep the domains apart.
+  initial begin
+    #3.3;
+    forever #(0.5 * ahb_period) ahb_hclk = ~ahb_hclk;
+  end
+
+  task automatic core_drive_point();
+    @(posedge core_clk);
+    #(0.25 * core_period);
+  endtask
+
+  task automatic ahb_drive_point();
+    @(posedge ahb_hclk);
+    #(0.25 * ahb_period);
+  endtask
+
+  task automatic core_cycles(input longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Output monitors
+  // ---------------------------------------------------------------
+
+  // slot_ready and dec_valid stay low from a core reset's assertion.
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(0.75 * core_period);
+      if (core_checking && core_rst_n === 1'b0) begin
+        if (slot_ready !== 1'b0)
+          bench_fail("slot_ready high during core reset");
+        if (dec_valid !== 1'b0)
+          bench_fail("dec_valid high during core reset");
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge ahb_hclk);
+      #(0.75 * ahb_period);
+      if (ahb_checking) begin
+        if ($isunknown(ahb_irq))
+          bench_fail("ahb_irq unknown");
+        if (irq_quiet && ahb_irq)
+          bench_fail("ahb_irq raised where no event took place");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Test data
+  // ---------------------------------------------------------------
+
+  function automatic string set_file(input int set);
+    string suffix;
+    suffix = (engines == 2) ? "_e2" : "";
+    case (set)
+      SET_A_FULL:  return {"tests/cases/a.full", suffix, ".expect.hex"};
+      SET_A_EARLY: return {"tests/cases/a.early", suffix, ".expect.hex"};
+      SET_A_LIM1:  return {"tests/cases/a.lim1", suffix, ".expect.hex"};
+      SET_A_S0:    return {"tests/cases/a.s0", suffix, ".expect.hex"};
+      SET_A_S255:  return {"tests/cases/a.s255", suffix, ".expect.hex"};
+      default:     return {"tests/cases/f.full", suffix, ".expect.hex"};
+    endcase
+  endfunction
+
+  function automatic int set_case(input int set);
+    return (set == SET_F_FULL) ? CASE_F : CASE_A;
+  endfunction
+
+  // The model decodes only the first codeword at SCALE 0.
+  function automatic int set_codewords(input int set);
+    return (set == SET_A_S0) ? 1 : case_codewords[set_case(set)];
+  endfunction
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      bench_fail($sformatf("cannot open %s", path));
+    $fclose(handle);
+  endtask
+
+  task automatic load_cases();
+    string path;
+
+    case_codewords[CASE_A] = 4;
+    case_codewords[CASE_F] = 2;
+
+    // slot counts, with a sentinel that shows a short file
+    for (int i = 0; i < 2 * CASE_BEATS; i++)
+      slot_memory[i] = '1;
+    for (int c = 0; c < 2; c++) begin
+      path = (c == CASE_A) ? "tests/cases/a.slots.hex" : "tests/cases/f.slots.hex";
+      require_file(path);
+      $readmemh(path, slot_memory, c * CASE_BEATS,
+                c * CASE_BEATS + case_codewords[c] * BEATS_PER_CODEWORD - 1);
+      if (&slot_memory[c * CASE_BEATS + case_codewords[c] * BEATS_PER_CODEWORD - 1])
+        bench_fail($sformatf("%s holds fewer than %0d beats", path, case_codewords[c] * BEATS_PER_CODEWORD));
+
+      path = (c == CASE_A) ? "tests/cases/a.scale.hex" : "tests/cases/f.scale.hex";
+      require_file(path);
+      scale_memory[0] = '1;
+      $readmemh(path, scale_memory);
+      if (scale_memory[0][31:8] != 0)
+        bench_fail($sformatf("%s holds no 8-bit scale", path));
+      case_scale[c] = scale_memory[0][7:0];
+    end
+  endtask
+
+  task automatic load_set(input int set);
+    string path;
+    int    base;
+    int    words;
+    logic [31:0] status;
+
+    if (set_loaded[set])
+      return;
+    path  = set_file(set);
+    base  = set * SET_WORDS;
+    words = set_codewords(set) * WORDS_PER_CODEWORD;
+    require_file(path);
+    for (int i = 0; i < words; i++)
+      expect_memory[base + i] = '1;
+    $readmemh(path, expect_memory, base, base + words - 1);
+
+    // status words carry no sequence number or framing flag
+    for (int n = 0; n < set_codewords(set); n++) begin
+      status = expect_memory[base + n * WORDS_PER_CODEWORD + WORDS_PER_CODEWORD - 1];
+      if (status[31:16] != 0 || status[15:8] != 0 || status[3:1] != 0
+          || status[7:4] == 0 || status[7:4] > 10)
+        bench_fail($sformatf("%s: status word %0d is 0x%08h", path, n, status));
+      if (expect_memory[base + n * WORDS_PER_CODEWORD + 77][31:22] != 0)
+        bench_fail($sformatf("%s: data word 77 of codeword %0d is wider than 22 bits", path, n));
+    end
+    set_loaded[set] = 1;
+  endtask
+
+  // Register values that each set was made with
+  task automatic set_config(input int set, output logic [7:0] scale, output int limit, output bit early);
+    scale = case_scale[set_case(set)];
+    limit = 10;
+    early = 0;
+    case (set)
+      SET_A_EARLY: early = 1;
+      SET_A_LIM1:  limit = 1;
+      SET_A_S0:    scale = 8'd0;
+      SET_A_S255:  scale = 8'd255;
+      default:     ;
+    endcase
+  endtask
+
+  function automatic int decoded_limit(input logic [3:0] value);
+    if (value == 0)
+      return 1;
+    if (value > 10)
+      return 10;
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Interrupt events
+  // ---------------------------------------------------------------
+
+  // DECODED and CRC_FAIL follow the status words taken since the bit was
+  // last cleared. Clears are made only when the crossing has settled.
+  function automatic logic [2:0] int_expected();
+    logic [2:0] bits;
+    bits = {framing_event, 1'b0, sink.codewords > decoded_from};
+    for (longint k = crc_fail_from; k < sink.codewords; k++)
+      if (!sink.status_word[k][0])
+        bits[1] = 1;
+    return bits;
+  endfunction
+
+  // CRC result and iterations of the last status word taken
+  function automatic logic [4:0] last_result();
+    logic [31:0] word;
+    word = sink.status_word[sink.codewords - 1];
+    return {word[0], word[7:4]};
+  endfunction
+
+  function automatic void clear_interrupts(input logic [2:0] bits);
+    if (bits[0])
+      decoded_from = sink.codewords;
+    if (bits[1])
+      crc_fail_from = sink.codewords;
+    if (bits[2])
+      framing_event = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    bus.write(address, data);
+    case (address)
+      REG_CTRL:       reg_ctrl       = data & 32'h1;
+      REG_SCALE:      reg_scale      = data[7:0];
+      REG_ITER_LIMIT: reg_limit      = data[3:0];
+      REG_EARLY_STOP: reg_early      = data[0];
+      REG_INT_ENABLE: reg_int_enable = data[2:0];
+      REG_INT_STATUS: clear_interrupts(data[2:0]);
+      default:        ;
+    endcase
+    if (address inside {REG_CTRL, REG_SCALE, REG_ITER_LIMIT, REG_EARLY_STOP})
+      config_time = $realtime;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bus.read(address, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    bus.expect_read(address, expected, what);
+  endtask
+
+  // Writes the settings that differ, after the last codeword's beat 1
+  // has been taken, so that they apply to the next codeword only.
+  task automatic configure(input logic [7:0] scale, input int limit, input bit early);
+    wait_first_beat_taken();
+    if (scale != reg_scale)
+      reg_write(REG_SCALE, {24'h0, scale});
+    if (decoded_limit(reg_limit) != limit)
+      reg_write(REG_ITER_LIMIT, limit);
+    if (early != reg_early)
+      reg_write(REG_EARLY_STOP, {31'h0, early});
+  endtask
+
+  task automatic configure_set(input int set);
+    logic [7:0] scale;
+    int         limit;
+    bit         early;
+    set_config(set, scale, limit, early);
+    configure(scale, limit, early);
+  endtask
+
+  task automatic wait_first_beat_taken();
+    longint start;
+    start = source.edges;
+    while (source.accepted < last_first_beat) begin
+      @(posedge core_clk);
+      if (source.edges - start > 200000)
+        bench_fail($sformatf("beat %0d, the first of a codeword, not taken", last_first_beat));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Codewords
+  // ---------------------------------------------------------------
+
+  function automatic longint next_beat_number();
+    return source.accepted + source.beats.size() + 1;
+  endfunction
+
+  // Queues a whole codeword and its 79 expected words. The settings in
+  // the registers must be the ones the set was made with.
+  task automatic push_codeword(input int set, input int index);
+    logic [7:0]  scale;
+    int          limit;
+    bit          early;
+    int          data_case;
+    int          beat_base;
+    int          word_base;
+    logic [31:0] word;
+    string       name;
+
+    load_set(set);
+    if (index >= set_codewords(set))
+      bench_fail($sformatf("bench: %s has no codeword %0d", set_file(set), index));
+    set_config(set, scale, limit, early);
+    if (scale != reg_scale || limit != decoded_limit(reg_limit) || early != reg_early)
+      bench_fail($sformatf("bench: registers do not match %s", set_file(set)));
+
+    // a write must end 1 us before beat 1 is taken
+    while ($realtime < config_time + 1100.0)
+      @(posedge core_clk);
+
+    data_case = set_case(set);
+    beat_base = data_case * CASE_BEATS + index * BEATS_PER_CODEWORD;
+    last_first_beat = next_beat_number();
+    for (int b = 0; b < BEATS_PER_CODEWORD; b++)
+      source.push(slot_memory[beat_base + b], b == BEATS_PER_CODEWORD - 1, b == 0);
+    codeword_last_beat.push_back(last_first_beat + BEATS_PER_CODEWORD - 1);
+
+    name = $sformatf("%s codeword %0d (sequence %0d)", set_file(set), index, next_sequence);
+    word_base = set * SET_WORDS + index * WORDS_PER_CODEWORD;
+    sink.expect_label(name);
+    for (int n = 0; n < WORDS_PER_CODEWORD - 1; n++)
+      sink.expect_word(expect_memory[word_base + n], 0);
+    word = expect_memory[word_base + WORDS_PER_CODEWORD - 1];
+    word[31:16] = next_sequence[15:0];
+    word[8]     = framing_pending;
+    sink.expect_word(word, 1);
+
+    next_sequence++;
+    framing_pending = 0;
+    count_codewords++;
+    if (!word[0])
+      count_crc_fails++;
+  endtask
+
+  // Beats first to first+count-1 of a codeword, the final one with
+  // slot_last as given. Used for the framing errors.
+  task automatic push_beats(input int data_case, input int index, input int first, input int count,
+                            input bit last_at_end, input bit starts_codeword);
+    int beat_base;
+    beat_base = data_case * CASE_BEATS + index * BEATS_PER_CODEWORD;
+    if (starts_codeword)
+      last_first_beat = next_beat_number();
+    for (int b = 0; b < count; b++)
+      source.push(slot_memory[beat_base + first + b], last_at_end && b == count - 1,
+                  starts_codeword && b == 0);
+  endtask
+
+  // The flag goes to the next status word sent, which may already be
+  // expected when the output is held back.
+  task automatic framing_error();
+    if (!sink.mark_framing())
+      framing_pending = 1;
+    count_framing++;
+    framing_event = 1;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------
+
+  task automatic wait_idle(input longint limit_cycles, input string what);
+    longint start;
+    start = source.edges;
+    while (!source.idle() || !sink.idle()) begin
+      @(posedge core_clk);
+      if (source.edges - start > limit_cycles)
+        bench_fail($sformatf("%s: not done after %0d cycles, %0d beats and %0d words still pending",
+                             what, limit_cycles, source.beats.size(), sink.expected.size()));
+    end
+  endtask
+
+  task automatic wait_words(input longint words, input longint limit_cycles, input string what);
+    longint start;
+    start = source.edges;
+    while (sink.words < words) begin
+      @(posedge core_clk);
+      if (source.edges - start > limit_cycles)
+        bench_fail($sformatf("%s: word %0d not received after %0d cycles", what, words, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_beats(input longint beats, input longint limit_cycles, input string what);
+    longint start;
+    start = source.edges;
+    while (source.accepted < beats) begin
+      @(posedge core_clk);
+      if (source.edges - start > limit_cycles)
+        bench_fail($sformatf("%s: beat %0d not taken after %0d cycles", what, beats, limit_cycles));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // State checks
+  // ---------------------------------------------------------------
+
+  // Counters, STATUS, INT_STATUS and ahb_irq once all traffic is done
+  // and the status crossing has settled.
+  task automatic check_state(input string what);
+    logic [31:0] status;
+    logic [31:0] interrupts;
+
+    #1200.0;
+    reg_expect(REG_CODEWORDS, count_codewords[31:0], {what, ", CODEWORDS"});
+    reg_expect(REG_CRC_FAILS, count_crc_fails[31:0], {what, ", CRC_FAILS"});
+    reg_expect(REG_FRAMING_ERRORS, count_framing[31:0], {what, ", FRAMING_ERRORS"});
+
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b011 || status[4:3] !== 2'b00 || status[7:5] !== 0 || status[31:13] !== 0)
+      bench_fail($sformatf("%s: STATUS 0x%08h when idle", what, status));
+    if (sink.codewords > sent_at_core_reset && status[12:8] !== last_result())
+      bench_fail($sformatf("%s: STATUS 0x%08h, last codeword gave CRC %b and %0d iterations",
+                           what, status, last_result() >> 4, last_result() & 15));
+
+    reg_read(REG_INT_STATUS, interrupts);
+    if (interrupts !== {29'h0, int_expected()})
+      bench_fail($sformatf("%s: INT_STATUS 0x%08h, expected 0x%08h", what, interrupts, int_expected()));
+    if (ahb_irq !== |(int_expected() & reg_int_enable))
+      bench_fail($sformatf("%s: ahb_irq %b with INT_STATUS 0x%0h and INT_ENABLE 0x%0h",
+                           what, ahb_irq, int_expected(), reg_int_enable));
+  endtask
+
+  function automatic void fabric_defaults();
+    reg_ctrl       = 32'h1;
+    reg_scale      = 8'h10;
+    reg_limit      = 4'hA;
+    reg_early      = 0;
+    reg_int_enable = 3'b000;
+    clear_interrupts(3'b111);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------
+
+  // Both resets start high and fall, so that every asynchronous reset
+  // sees its edge, also in a two-state simulator.
+  task automatic power_up();
+    #2.0;
+    core_rst_n  = 0;
+    ahb_hresetn = 0;
+    repeat (4) ahb_drive_point();
+    core_checking   = 1;
+    ahb_checking    = 1;
+    bus.checking    = 1;
+    source.checking = 1;
+    sink.checking   = 1;
+
+    ahb_drive_point();
+    ahb_hresetn = 1;
+    repeat (3) core_drive_point();
+    core_rst_n  = 1;
+    config_time = $realtime;
+  endtask
+
+  // Asserts the core reset between a drive point and a sample point,
+  // so no transfer is half seen.
+  task automatic core_reset_assert();
+    core_drive_point();
+    #(0.1 * core_period);
+    core_rst_n = 0;
+    source.clear();
+    sink.clear();
+    next_sequence      = 0;
+    framing_pending    = 0;
+    count_codewords    = 0;
+    count_crc_fails    = 0;
+    count_framing      = 0;
+    last_first_beat    = 0;
+    sent_at_core_reset = sink.codewords;
+    while (codeword_last_beat.size() > sink.codewords)
+      void'(codeword_last_beat.pop_back());
+  endtask
+
+  task automatic core_reset_release();
+    core_drive_point();
+    core_rst_n  = 1;
+    config_time = $realtime;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 1: sustained workload
+  // ---------------------------------------------------------------
+
+  // One codeword decoded alone: cycles from its last beat to its first
+  // word, and the iterations its status word reports.
+  task automatic isolated_decode(input int set, input int index, output longint cycles, output int iterations);
+    longint last_beat_edge;
+    configure_set(set);
+    wait_idle(200000, "before a lone decode");
+    push_codeword(set, index);
+    wait_idle(200000, "lone decode");
+    last_beat_edge = source.accept_edge[codeword_last_beat[sink.codewords - 1] - 1];
+    cycles         = sink.first_valid_edge[sink.codewords - 1] - last_beat_edge;
+    iterations     = sink.status_word[sink.codewords - 1][7:4];
+  endtask
+
+  task automatic run_workload();
+    int     count;
+    longint decode_long;
+    longint decode_short;
+    longint latency;
+    longint interval;
+    longint last_beat_edge;
+    longint iteration;
+    int     iterations_long;
+    int     iterations_short;
+    int     first;
+    realtime start_ns;
+
+    if (!$value$plusargs("codewords=%d", count))
+      count = 4;
+    watchdog_cycles = (count + 2) * (engines == 2 ? 2 : 1) * LINK_PERIOD_CYCLES + 60000;
+
+    reg_write(REG_INT_ENABLE, 32'h7);
+    configure_set(SET_A_FULL);
+    if (engines == 2) begin
+      source.gap_even = 65;
+      source.gap_odd  = 65;
+    end
+    else begin
+      source.gap_even = 32;
+      source.gap_odd  = 33;
+    end
+
+    start_ns = $realtime;
+    first    = sink.codewords;
+    for (int n = 0; n < count; n++)
+      push_codeword(SET_A_FULL, n % case_codewords[CASE_A]);
+    wait_idle(longint'(count + 2) * 2 * LINK_PERIOD_CYCLES, "workload");
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+    if (source.wait_cycles != 0)
+      bench_fail($sformatf("slot_ready was low for %0d cycles of arriving beats at the link rate",
+                           source.wait_cycles));
+
+    // decode times and latency at ten iterations
+    decode_long = 0;
+    latency     = 0;
+    interval    = 0;
+    for (int k = first; k < first + count; k++) begin
+      last_beat_edge = source.accept_edge[codeword_last_beat[k] - 1];
+      if (sink.first_valid_edge[k] - last_beat_edge > decode_long)
+        decode_long = sink.first_valid_edge[k] - last_beat_edge;
+      if (sink.status_edge[k] - last_beat_edge > latency)
+        latency = sink.status_edge[k] - last_beat_edge;
+      if (k > first && sink.status_edge[k] - sink.status_edge[k - 1] > interval)
+        interval = sink.status_edge[k] - sink.status_edge[k - 1];
+    end
+
+    // Iteration time from two decodes with the decoder idle at the last
+    // beat: one iteration against ten, or with two engines, whose cases
+    // hold no limit 1, a five-iteration against a four-iteration early stop.
+    source.gap_even = 1;
+    source.gap_odd  = 1;
+    if (engines == 2) begin
+      isolated_decode(SET_A_EARLY, 0, decode_long, iterations_long);
+      isolated_decode(SET_A_EARLY, 2, decode_short, iterations_short);
+    end
+    else begin
+      iterations_long = 10;
+      isolated_decode(SET_A_LIM1, 0, decode_short, iterations_short);
+    end
+    iteration = (decode_long - decode_short + (iterations_long - iterations_short) - 1)
+                / (iterations_long - iterations_short);
+
+    $display("FIGURE iteration_cycles %0d", iteration);
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE codeword_cycles %0d", interval);
+    $display("decode to first word: %0d cycles at %0d iterations, %0d at %0d", decode_long, iterations_long,
+             decode_short, iterations_short);
+
+    if (engines == 4) begin
+      if (iteration > 2600)
+        bench_fail($sformatf("an iteration takes %0d cycles, above 2,600", iteration));
+      if (latency > 27000)
+        bench_fail($sformatf("last word %0d cycles after the last beat, above 27,000", latency));
+    end
+    check_state("workload");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 2: early stop
+  // ---------------------------------------------------------------
+
+  // Longest decode of one codeword, 27,000 cycles with four engines
+  function automatic longint decode_bound();
+    return (engines == 2) ? 54000 : 27000;
+  endfunction
+
+  task automatic run_early_stop();
+    watchdog_cycles = 4 * decode_bound() + 40000;
+    reg_write(REG_INT_ENABLE, 32'h1);
+    configure_set(SET_A_EARLY);
+    for (int n = 0; n < case_codewords[CASE_A]; n++)
+      push_codeword(SET_A_EARLY, n);
+    wait_idle(4 * decode_bound() + 20000, "early stop");
+    check_state("early stop");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 3: failing CRC
+  // ---------------------------------------------------------------
+
+  task automatic run_crc_fail();
+    longint pulses;
+
+    watchdog_cycles = 2 * decode_bound() + 40000;
+    reg_write(REG_INT_ENABLE, {29'h0, INT_CRC_FAIL});
+    configure_set(SET_F_FULL);
+    push_codeword(SET_F_FULL, 0);
+    wait_idle(decode_bound() + 20000, "failing CRC");
+    if (count_crc_fails == 0)
+      bench_fail("case f holds no failing codeword");
+    check_state("failing CRC");
+    if (ahb_irq !== 1'b1)
+      bench_fail("no interrupt for the failed CRC");
+
+    // clearing CRC_FAIL alone drops the interrupt and keeps DECODED
+    reg_write(REG_INT_STATUS, {29'h0, INT_CRC_FAIL});
+    reg_expect(REG_INT_STATUS, {29'h0, INT_DECODED}, "INT_STATUS after clearing CRC_FAIL");
+    #100.0;
+    if (ahb_irq !== 1'b0)
+      bench_fail("ahb_irq still high after CRC_FAIL was cleared");
+
+    // DECODED cleared in every cycle while the next codeword is counted:
+    // the event must win over the clear in its own cycle, and ahb_irq
+    // shows it for one cycle.
+    reg_write(REG_INT_STATUS, 32'h7);
+    reg_write(REG_INT_ENABLE, {29'h0, INT_DECODED});
+    push_codeword(SET_F_FULL, 1);
+    while (sink.codewords < sent_at_core_reset + count_codewords)
+      @(posedge core_clk);
+    repeat (150)
+      void'(bus.queue(1, REG_INT_STATUS, {29'h0, INT_DECODED}, 3'b010, 1, 2'b10, 0));
+    pulses = 0;
+    while (bus.completed < bus.issued) begin
+      @(posedge ahb_hclk);
+      #(0.75 * ahb_period);
+      if (ahb_irq === 1'b1)
+        pulses++;
+    end
+    clear_interrupts(INT_DECODED);
+    if (pulses == 0)
+      bench_fail("DECODED lost to a clear in the cycle of its event");
+    wait_idle(decode_bound() + 20000, "failing CRC, clear against event");
+    check_state("failing CRC, clear against event");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 4: framing errors
+  // ---------------------------------------------------------------
+
+  task automatic run_framing();
+    watchdog_cycles = 120000;
+    reg_write(REG_INT_ENABLE, {29'h0, INT_FRAMING});
+    configure_set(SET_A_LIM1);
+
+    push_codeword(SET_A_LIM1, 0);
+    wait_idle(40000, "framing, first codeword");
+    check_state("framing, before errors");
+
+    // slot_last early on beat 500: that beat ends the dropped part
+    push_beats(CASE_A, 1, 0, 500, 1, 1);
+    framing_error();
+    push_codeword(SET_A_LIM1, 1);
+    wait_idle(40000, "framing, early slot_last");
+    check_state("framing, early slot_last");
+    if (ahb_irq !== 1'b1)
+      bench_fail("no interrupt for the framing error");
+
+    // slot_last missing on beat 1,008: dropped through the next slot_last
+    push_beats(CASE_A, 2, 0, BEATS_PER_CODEWORD, 0, 1);
+    push_beats(CASE_A, 3, 0, 300, 1, 0);
+    framing_error();
+    push_codeword(SET_A_LIM1, 3);
+    wait_idle(40000, "framing, missing slot_last");
+    check_state("framing, missing slot_last");
+
+    // slot_last on beat 1
+    push_beats(CASE_A, 0, 0, 1, 1, 1);
+    framing_error();
+    push_codeword(SET_A_LIM1, 2);
+    push_codeword(SET_A_LIM1, 0);
+    wait_idle(40000, "framing, slot_last on beat 1");
+
+    reg_write(REG_INT_STATUS, {29'h0, INT_FRAMING});
+    check_state("framing, after clearing");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 5: output held back
+  // ---------------------------------------------------------------
+
+  task automatic run_backpressure();
+    longint stall_start;
+    longint release_edge;
+    longint stalled_beat;
+    longint taken_edge;
+
+    watchdog_cycles = 250000;
+    configure_set(SET_A_LIM1);
+    sink.ready_mode = READY_LOW;
+
+    // the first codeword fast, the others at the link rate
+    push_codeword(SET_A_LIM1, 0);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "output held back, first codeword");
+    source.gap_even = 32;
+    source.gap_odd  = 33;
+    for (int n = 1; n < case_codewords[CASE_A]; n++)
+      push_codeword(SET_A_LIM1, n);
+
+    // hold the output from its first word for over 100,000 cycles
+    while (sink.first_valid_edge.size() == 0)
+      @(posedge core_clk);
+    stall_start = source.edges;
+    while (source.edges - stall_start < 101000)
+      @(posedge core_clk);
+    if (!(source.presenting && source.beats[0].first))
+      bench_fail("slot_ready did not fall at beat 1 while the output was held back");
+    stalled_beat = source.accepted + 1;
+    if (sink.words != 0)
+      bench_fail("words taken while dec_ready was low");
+
+    sink.ready_mode = READY_HIGH;
+    release_edge    = source.edges;
+    source.gap_even = 1;
+    source.gap_odd  = 1;
+    wait_idle(200000, "after the output was released");
+
+    taken_edge = source.accept_edge[stalled_beat - 1];
+    $display("beat 1 held off for %0d cycles, taken %0d cycles after dec_ready rose",
+             source.first_wait_max, taken_edge - release_edge);
+    if (taken_edge - release_edge > 27000)
+      bench_fail($sformatf("beat 1 taken %0d cycles after dec_ready rose, above 27,000",
+                           taken_edge - release_edge));
+    check_state("output held back");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 6: registers
+  // ---------------------------------------------------------------
+
+  task automatic check_rw(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] keep);
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, mask, "all ones written");
+    reg_write(address, 32'hA5A5_A5A5);
+    reg_expect(address, 32'hA5A5_A5A5 & mask, "0xA5A5A5A5 written");
+    reg_write(address, 32'h5A5A_5A5A);
+    reg_expect(address, 32'h5A5A_5A5A & mask, "0x5A5A5A5A written");
+    reg_write(address, 32'h0);
+    reg_expect(address, 32'h0, "zero written");
+    reg_write(address, keep);
+  endtask
+
+  task automatic check_all_registers(input string what, input logic [31:0] status);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CTRL, reg_ctrl, what);
+    reg_expect(REG_SCALE, {24'h0, reg_scale}, what);
+    reg_expect(REG_ITER_LIMIT, {28'h0, reg_limit}, what);
+    reg_expect(REG_EARLY_STOP, {31'h0, reg_early}, what);
+    reg_expect(REG_STATUS, status, what);
+    reg_expect(REG_INT_STATUS, {29'h0, int_expected()}, what);
+    reg_expect(REG_INT_ENABLE, {29'h0, reg_int_enable}, what);
+    reg_expect(REG_CODEWORDS, count_codewords[31:0], what);
+    reg_expect(REG_CRC_FAILS, count_crc_fails[31:0], what);
+    reg_expect(REG_FRAMING_ERRORS, count_framing[31:0], what);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] status;
+    longint      held_beat;
+
+    watchdog_cycles = 4 * 27000 + 60000;
+
+    // reset values
+    #2000.0;
+    check_all_registers("reset value", 32'h3);
+    foreach (unmapped_addresses[i])
+      reg_expect(unmapped_addresses[i], 32'h0, "unmapped address");
+
+    // read/write registers
+    check_rw(REG_CTRL, 32'h1, 32'h1);
+    check_rw(REG_SCALE, 32'hFF, 32'h10);
+    check_rw(REG_ITER_LIMIT, 32'hF, 32'hA);
+    check_rw(REG_EARLY_STOP, 32'h1, 32'h0);
+    check_rw(REG_INT_ENABLE, 32'h7, 32'h0);
+
+    // read-only registers and unmapped addresses ignore writes
+    foreach (read_only_addresses[i])
+      bus.write(read_only_addresses[i], 32'hFFFF_FFFF);
+    foreach (unmapped_addresses[i])
+      bus.write(unmapped_addresses[i], 32'hFFFF_FFFF);
+    reg_write(REG_INT_STATUS, 32'hFFFF_FFFF);
+    #1200.0;
+    check_all_registers("after writes to read-only and unmapped addresses", 32'h3);
+    foreach (unmapped_addresses[i])
+      reg_expect(unmapped_addresses[i], 32'h0, "unmapped address after a write");
+
+    run_bus_forms();
+
+    // ITER_LIMIT 15 decodes as 10
+    reg_write(REG_SCALE, {24'h0, case_scale[CASE_A]});
+    reg_write(REG_ITER_LIMIT, 32'hF);
+    push_codeword(SET_A_FULL, 1);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "ITER_LIMIT 15");
+    core_cycles(2000);
+    reg_read(REG_STATUS, status);
+    if (status[2] !== 1'b1 || status[4:3] === 2'b00)
+      bench_fail($sformatf("STATUS 0x%08h while a codeword is decoded", status));
+    reg_expect(REG_ITER_LIMIT, 32'hF, "ITER_LIMIT 15");
+
+    // ITER_LIMIT 0 decodes as 1
+    reg_write(REG_ITER_LIMIT, 32'h0);
+    push_codeword(SET_A_LIM1, 2);
+
+    // SCALE 0 and 255
+    configure_set(SET_A_S0);
+    push_codeword(SET_A_S0, 0);
+    configure_set(SET_A_S255);
+    push_codeword(SET_A_S255, 3);
+    wait_idle(4 * 27000, "register settings");
+    check_state("register settings");
+
+    // RX_ENABLE 0 completes the codeword in reception and holds off the next
+    configure_set(SET_A_LIM1);
+    push_codeword(SET_A_LIM1, 0);
+    wait_beats(last_first_beat + 99, 20000, "RX_ENABLE");
+    reg_write(REG_CTRL, 32'h0);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "RX_ENABLE 0, codeword in reception");
+    held_beat = source.accepted + 1;
+    push_codeword(SET_A_LIM1, 1);
+    core_cycles(3000);
+    if (source.accepted >= held_beat)
+      bench_fail("beat 1 taken while RX_ENABLE was 0");
+    reg_write(REG_CTRL, 32'h1);
+    wait_beats(held_beat, 200, "RX_ENABLE back to 1");
+    wait_idle(40000, "RX_ENABLE");
+    check_state("RX_ENABLE");
+
+    // INT_STATUS bits clear one at a time
+    reg_write(REG_INT_ENABLE, 32'h2);
+    if (int_expected() & INT_CRC_FAIL)
+      run_clear_interrupts();
+    else
+      bench_fail("no failing codeword in the register run to raise CRC_FAIL");
+  endtask
+
+  // Back-to-back transfers, ignored transfers, byte addresses and sizes.
+  // Transfers queued together run in consecutive cycles.
+  task automatic run_bus_forms();
+    longint first;
+    longint second;
+    longint third;
+
+    // write then read of one register in consecutive cycles
+    void'(bus.queue(1, REG_SCALE, 32'h0000_005A, 3'b010, 1, 2'b10, 0));
+    first = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    void'(bus.queue(1, REG_ITER_LIMIT, 32'h0000_0003, 3'b010, 1, 2'b10, 0));
+    second = bus.queue(0, REG_ITER_LIMIT, '0, 3'b010, 1, 2'b10, 0);
+    third = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[first] !== 32'h5A || bus.results[second] !== 32'h3 || bus.results[third] !== 32'h5A)
+      bench_fail($sformatf("back-to-back write and read gave 0x%08h, 0x%08h, 0x%08h",
+                           bus.results[first], bus.results[second], bus.results[third]));
+    reg_scale = 8'h5A;
+    reg_limit = 4'h3;
+
+    // not selected, IDLE and BUSY are ignored
+    void'(bus.queue(1, REG_SCALE, 32'h11, 3'b010, 0, 2'b10, 0));
+    void'(bus.queue(1, REG_SCALE, 32'h22, 3'b010, 1, 2'b00, 0));
+    void'(bus.queue(1, REG_SCALE, 32'h33, 3'b010, 1, 2'b01, 0));
+    first = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[first] !== 32'h5A)
+      bench_fail($sformatf("SCALE 0x%08h after transfers that must be ignored", bus.results[first]));
+
+    // ahb_hready low holds the address phase
+    void'(bus.queue(1, REG_SCALE, 32'h0000_00C3, 3'b010, 1, 2'b10, 2));
+    first = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[first] !== 32'hC3)
+      bench_fail($sformatf("SCALE 0x%08h after a write behind wait states", bus.results[first]));
+    first = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 3);
+    bus.wait_done();
+    if (bus.results[first] !== 32'hC3)
+      bench_fail($sformatf("SCALE read behind wait states gave 0x%08h", bus.results[first]));
+    reg_scale = 8'hC3;
+
+    // every access is a word access at haddr[11:2]
+    void'(bus.queue(1, REG_SCALE | 12'h3, 32'hFFFF_FF96, 3'b000, 1, 2'b10, 0));
+    first = bus.queue(0, REG_SCALE | 12'h2, '0, 3'b001, 1, 2'b10, 0);
+    void'(bus.queue(1, REG_INT_ENABLE | 12'h1, 32'h0000_0005, 3'b000, 1, 2'b10, 0));
+    second = bus.queue(0, REG_INT_ENABLE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[first] !== 32'h96 || bus.results[second] !== 32'h5)
+      bench_fail($sformatf("sub-word accesses gave SCALE 0x%08h and INT_ENABLE 0x%08h",
+                           bus.results[first], bus.results[second]));
+    reg_scale      = 8'h96;
+    reg_int_enable = 3'b101;
+    reg_write(REG_SCALE, 32'h10);
+    reg_write(REG_ITER_LIMIT, 32'hA);
+    reg_write(REG_INT_ENABLE, 32'h0);
+    reg_expect(REG_SCALE, 32'h10, "SCALE restored");
+  endtask
+
+  task automatic run_clear_interrupts();
+    logic [2:0] previous;
+    previous = int_expected();
+    reg_expect(REG_INT_STATUS, {29'h0, previous}, "INT_STATUS before clearing");
+    if (ahb_irq !== 1'b1)
+      bench_fail("ahb_irq low with CRC_FAIL set and enabled");
+
+    // writing zeros clears nothing, also behind wait states
+    void'(bus.queue(1, REG_INT_STATUS, 32'h0, 3'b010, 1, 2'b10, 2));
+    bus.wait_done();
+    reg_expect(REG_INT_STATUS, {29'h0, previous}, "INT_STATUS after writing zeros");
+
+    // DECODED alone, CRC_FAIL stays and keeps the interrupt
+    reg_write(REG_INT_STATUS, {29'h0, INT_DECODED});
+    reg_expect(REG_INT_STATUS, {29'h0, previous & ~INT_DECODED}, "INT_STATUS after clearing DECODED");
+    if (ahb_irq !== 1'b1)
+      bench_fail("ahb_irq fell when DECODED was cleared");
+
+    // masked by INT_ENABLE
+    reg_write(REG_INT_ENABLE, 32'h5);
+    #60.0;
+    if (ahb_irq !== 1'b0)
+      bench_fail("ahb_irq high for a disabled bit");
+    reg_write(REG_INT_ENABLE, 32'h2);
+    #60.0;
+    if (ahb_irq !== 1'b1)
+      bench_fail("ahb_irq low after CRC_FAIL was enabled again");
+
+    reg_write(REG_INT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after clearing all");
+    #60.0;
+    if (ahb_irq !== 1'b0)
+      bench_fail("ahb_irq high after INT_STATUS was cleared");
+    check_state("interrupts cleared");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 7: core reset alone
+  // ---------------------------------------------------------------
+
+  // When the core reset hits, one codeword has been sent, the next is
+  // held after cut_words words, a third waits in its buffer and a fourth
+  // is in reception. The codeword after the reset waits at the port from
+  // the first cycle after the release, and a register is read in the
+  // first fabric cycle after it. With write_in_reset the settings for
+  // that codeword are written during the reset.
+  task automatic core_reset_in_traffic(input int set, input int index, input int cut_words,
+                                       input int parity, input bit write_in_reset);
+    longint      release_edge;
+    longint      words_before;
+    logic [4:0]  result_before;
+    logic [31:0] status;
+    longint      read_number;
+
+    words_before = sink.words;
+    push_codeword(set, index);
+    push_codeword(set, (index + 1) % 4);
+    push_codeword(set, (index + 2) % 4);
+    wait_words(words_before + WORDS_PER_CODEWORD + cut_words, 80000, "core reset, traffic");
+    sink.ready_mode = READY_LOW;
+    push_codeword(set, (index + 3) % 4);
+    wait_beats(last_first_beat + 300, 20000, "core reset, reception");
+    if ((bus.config_writes % 2) != parity)
+      bench_fail("bench: configuration write count has the wrong parity");
+    if (cut_words == WORDS_PER_CODEWORD - 1) begin
+      core_drive_point();
+      #(0.5 * core_period);
+      if (dec_valid !== 1'b1 || dec_last !== 1'b1)
+        bench_fail("bench: no status word offered at the core reset");
+    end
+
+    // events so far counted and cleared, none from here on
+    #1200.0;
+    reg_write(REG_INT_STATUS, 32'h7);
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS cleared before the core reset");
+    irq_quiet = 1;
+    result_before = last_result();
+
+    core_reset_assert();
+    sink.ready_mode = READY_HIGH;
+    #100.0;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[12:8] !== result_before)
+      bench_fail($sformatf("STATUS 0x%08h 100 ns into the core reset", status));
+    if (write_in_reset) begin
+      reg_write(REG_EARLY_STOP, 32'h0);
+      reg_write(REG_ITER_LIMIT, 32'h1);
+    end
+    core_cycles(100);
+
+    // beat 1 offered through the release
+    push_codeword(SET_A_LIM1, (index + 3) % 4);
+    core_reset_release();
+    release_edge = source.edges;
+    @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    read_number = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[read_number] !== {24'h0, reg_scale})
+      bench_fail($sformatf("SCALE read 0x%08h in the first fabric cycle after the core reset",
+                           bus.results[read_number]));
+
+    wait_beats(last_first_beat, 200, "beat 1 after the core reset");
+    if (source.accept_edge[last_first_beat - 1] - release_edge > 140)
+      bench_fail("slot_ready rose more than 1 us after the core reset");
+
+    // counters read zero before the first status word
+    #1200.0;
+    if (sink.codewords == sent_at_core_reset)
+      reg_expect(REG_CODEWORDS, 32'h0, "CODEWORDS after the core reset");
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after the core reset");
+
+    wait_idle(40000, "first codeword after the core reset");
+    irq_quiet = 0;
+    check_state("after the core reset");
+  endtask
+
+  task automatic run_core_reset();
+    watchdog_cycles = 150000;
+    reg_write(REG_INT_ENABLE, 32'h7);
+
+    // even number of configuration writes, one codeword sent
+    reg_write(REG_SCALE, {24'h0, case_scale[CASE_A]});
+    reg_write(REG_ITER_LIMIT, 32'h1);
+    core_reset_in_traffic(SET_A_LIM1, 0, 40, 0, 0);
+    if (count_codewords != 1)
+      bench_fail("bench: expected one codeword after the first core reset");
+
+    // odd number of writes, two codewords sent, status word held
+    reg_write(REG_EARLY_STOP, 32'h0);
+    core_reset_in_traffic(SET_A_LIM1, 1, WORDS_PER_CODEWORD - 1, 1, 0);
+
+    // settings written during the reset apply to the first codeword after it
+    configure_set(SET_A_EARLY);
+    core_reset_in_traffic(SET_A_EARLY, 2, 40, bus.config_writes % 2, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 8: fabric reset alone
+  // ---------------------------------------------------------------
+
+  // Fabric reset with one codeword decoded and the next in reception,
+  // the output held back so that no event falls into the reset window.
+  // With rx_held, RX_ENABLE is 0 before the reset and a two-beat partial
+  // codeword waits at beat 1, which the default RX_ENABLE lets in after
+  // the release.
+  task automatic fabric_reset_in_traffic(input int index, input bit rx_held);
+    longint      first;
+    longint      second;
+    longint      third;
+    longint      held_beat;
+    longint      release_edge;
+    logic [31:0] enable;
+    logic [31:0] interrupts;
+
+    push_codeword(SET_A_LIM1, index);
+    push_codeword(SET_A_LIM1, (index + 1) % 4);
+    wait_beats(last_first_beat + 400, 20000, "fabric reset, traffic");
+    sink.ready_mode = READY_LOW;
+    held_beat = 0;
+    if (rx_held) begin
+      wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "fabric reset, reception");
+      reg_write(REG_CTRL, 32'h0);
+      #1100.0;
+      push_beats(CASE_A, 2, 0, 2, 1, 1);
+      held_beat = last_first_beat;
+      core_cycles(1000);
+      if (source.accepted >= held_beat)
+        bench_fail("beat 1 taken while RX_ENABLE was 0");
+    end
+
+    ahb_drive_point();
+    #(0.4 * ahb_period);
+    ahb_hresetn = 0;
+    irq_quiet   = 1;
+    fabric_defaults();
+    repeat (6) ahb_drive_point();
+
+    // Released shortly after an edge, so that the write takes the first
+    // cycle after the release and the read the second. FRAMING stays
+    // disabled while the partial codeword may raise it.
+    enable = rx_held ? 32'h3 : 32'h7;
+    @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    ahb_hresetn = 1;
+    release_edge = source.edges;
+    void'(bus.queue(1, REG_INT_ENABLE, enable, 3'b010, 1, 2'b10, 0));
+    first = bus.queue(0, REG_ITER_LIMIT, '0, 3'b010, 1, 2'b10, 0);
+    second = bus.queue(0, REG_INT_ENABLE, '0, 3'b010, 1, 2'b10, 0);
+    third = bus.queue(0, REG_SCALE, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    reg_int_enable = enable[2:0];
+    if (bus.results[first] !== 32'hA || bus.results[second] !== enable || bus.results[third] !== 32'h10)
+      bench_fail($sformatf("after the fabric reset ITER_LIMIT 0x%08h, INT_ENABLE 0x%08h, SCALE 0x%08h",
+                           bus.results[first], bus.results[second], bus.results[third]));
+    reg_expect(REG_ID, ID_VALUE, "after the fabric reset");
+    reg_expect(REG_CTRL, 32'h1, "after the fabric reset");
+    reg_expect(REG_EARLY_STOP, 32'h0, "after the fabric reset");
+
+    // the default RX_ENABLE reaches the core
+    if (rx_held) begin
+      wait_beats(held_beat + 1, 400, "beat 1 after the fabric reset");
+      if (source.accept_edge[held_beat - 1] - release_edge > 140)
+        bench_fail("the default RX_ENABLE took more than 1 us to reach the core");
+      framing_error();
+    end
+
+    // counters back with the core's values, no event
+    #1200.0;
+    reg_expect(REG_CODEWORDS, 32'(sink.codewords - sent_at_core_reset), "CODEWORDS after the fabric reset");
+    reg_expect(REG_FRAMING_ERRORS, count_framing[31:0], "FRAMING_ERRORS after the fabric reset");
+    reg_read(REG_INT_STATUS, interrupts);
+    if ((interrupts & ~(rx_held ? 32'h4 : 32'h0)) !== 32'h0)
+      bench_fail($sformatf("INT_STATUS 0x%08h after the fabric reset", interrupts));
+    if (rx_held) begin
+      reg_write(REG_INT_STATUS, 32'h4);
+      reg_write(REG_INT_ENABLE, 32'h7);
+    end
+    irq_quiet = 0;
+
+    // settings again, then the held words
+    reg_write(REG_SCALE, {24'h0, case_scale[CASE_A]});
+    reg_write(REG_ITER_LIMIT, 32'h1);
+    sink.ready_mode = READY_HIGH;
+    wait_idle(40000, "after the fabric reset");
+    check_state("after the fabric reset");
+  endtask
+
+  // The core leaves its own reset while the fabric is in reset, starts
+  // with the defaults and takes beat 1. The partial codeword is dropped
+  // as a framing error, which the first status word after the fabric
+  // reset carries without an interrupt.
+  task automatic core_start_in_fabric_reset();
+    longint release_edge;
+
+    ahb_drive_point();
+    #(0.4 * ahb_period);
+    ahb_hresetn = 0;
+    irq_quiet   = 1;
+    fabric_defaults();
+    core_reset_assert();
+    core_cycles(20);
+    push_beats(CASE_A, 0, 0, 2, 1, 1);
+    framing_error();
+    core_reset_release();
+    release_edge = source.edges;
+    wait_beats(last_first_beat + 1, 400, "beats with the fabric in reset");
+    if (source.accept_edge[last_first_beat - 1] - release_edge > 140)
+      bench_fail("slot_ready rose more than 1 us after the core reset with the fabric in reset");
+    if (ahb_hresetn !== 1'b0)
+      bench_fail("bench: fabric reset ended too early");
+
+    ahb_drive_point();
+    ahb_hresetn = 1;
+    #1200.0;
+    reg_expect(REG_FRAMING_ERRORS, 32'h1, "FRAMING_ERRORS after the fabric reset");
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after the fabric reset");
+    framing_event = 0;
+    irq_quiet     = 0;
+  endtask
+
+  task automatic run_fabric_reset();
+    watchdog_cycles = 150000;
+    core_start_in_fabric_reset();
+    reg_write(REG_INT_ENABLE, 32'h7);
+    configure_set(SET_A_LIM1);
+
+    // odd number of events
+    push_codeword(SET_A_LIM1, 0);
+    wait_idle(40000, "fabric reset, first codeword");
+    fabric_reset_in_traffic(1, 0);
+
+    // even number of events
+    push_codeword(SET_A_LIM1, 3);
+    wait_idle(40000, "fabric reset, second round");
+    if (count_codewords % 2 != 0)
+      bench_fail("bench: expected an even codeword count");
+    fabric_reset_in_traffic(0, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 9: converging codeword followed at once by the next
+  // ---------------------------------------------------------------
+
+  task automatic run_back_to_back();
+    watchdog_cycles = 100000;
+    sink.ready_mode    = READY_RANDOM;
+    sink.ready_percent = 70;
+    configure_set(SET_A_EARLY);
+    push_codeword(SET_A_EARLY, 0);
+    configure_set(SET_A_FULL);
+    push_codeword(SET_A_FULL, 1);
+    configure_set(SET_A_EARLY);
+    push_codeword(SET_A_EARLY, 2);
+    wait_idle(80000, "back to back");
+    check_state("back to back");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 10: iteration limit raised during decoding
+  // ---------------------------------------------------------------
+
+  task automatic run_limit_change();
+    watchdog_cycles = 100000;
+    configure_set(SET_A_LIM1);
+    push_codeword(SET_A_LIM1, 0);
+
+    // raised during reception and again during decoding
+    wait_beats(last_first_beat, 20000, "limit raised, beat 1");
+    reg_write(REG_ITER_LIMIT, 32'h6);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "limit raised, last beat");
+    core_cycles(300);
+    reg_write(REG_ITER_LIMIT, 32'hA);
+    wait_idle(40000, "limit raised");
+
+    // lowered during decoding
+    push_codeword(SET_A_FULL, 1);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "limit lowered, last beat");
+    core_cycles(3000);
+    reg_write(REG_ITER_LIMIT, 32'h6);
+    core_cycles(3000);
+    reg_write(REG_ITER_LIMIT, 32'h1);
+    wait_idle(40000, "limit lowered");
+    check_state("limit change");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.692;
+    if (!$value$plusargs("engines=%d", engines))
+      engines = 4;
+    source.period = core_period;
+    sink.period   = core_period;
+    bus.period    = ahb_period;
+
+    load_cases();
+    power_up();
+
+    fork
+      begin
+        #(1.0);
+        while (source.edges < watchdog_cycles)
+          #(1000.0 * core_period);
+        bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      end
+    join_none
+
+    started = 1;
+  end
+
+  // ---------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------
+
+  // One process for each run keeps each compiled process small.
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", source.edges);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
+                            "core_reset", "fabric_reset", "back_to_back", "limit_change"}))
+      bench_fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "early_stop") begin
+      run_early_stop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "crc_fail") begin
+      run_crc_fail();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "framing") begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fabric_reset") begin
+      run_fabric_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "back_to_back") begin
+      run_back_to_back();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "limit_change") begin
+      run_limit_change();
+      finish_run();
+    end
+  end
+
+endmodule

@@ -1377,7 +1377,7 @@ module scppm_dec_tb;
   // ---------------------------------------------------------------
 
   task automatic run_back_to_back();
-    watchdog_cycles = 100000;
+    watchdog_cycles    = 100000;
     sink.ready_mode    = READY_RANDOM;
     sink.ready_percent = 70;
     configure_set(SET_A_EARLY);
@@ -1391,7 +1391,7 @@ module scppm_dec_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Run 10: iteration limit raised during decoding
+  // Run 10: iteration limit changed during decoding
   // ---------------------------------------------------------------
 
   task automatic run_limit_change();
@@ -1453,7 +1453,8 @@ module scppm_dec_tb;
   // Runs
   // ---------------------------------------------------------------
 
-  // One process for each run keeps each compiled process small.
+  // One process for each run, because Verilator inlines every task into
+  // its caller and a single process grows too large to compile quickly.
   task automatic finish_run();
     $display("FIGURE cycles %0d", source.edges);
     $display("BENCH PASS");

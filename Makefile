@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 include model/cases.mk
 include flow/flow.mk
 
-.PHONY: all ci bench mutants signoff clean
+.PHONY: all ci bench mutants function signoff clean
 
 all: flow
 
@@ -21,10 +21,14 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+# Bench and mutants in one run, as continuous integration takes them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: bench model-calendar flow
+ci: function model-calendar flow
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

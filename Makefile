@@ -23,7 +23,7 @@ mutants:
 
 # Bench and mutants in one run, as continuous integration takes them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # ---------------------------------------------------------------
 # Continuous integration

@@ -34,6 +34,7 @@ CONFIGS = {
         "full":     {"engines": 4, "limit": 10, "early": 0, "scale": None},
         "early":    {"engines": 4, "limit": 10, "early": 1, "scale": None},
         "lim1":     {"engines": 4, "limit": 1,  "early": 0, "scale": None},
+        "lim6":     {"engines": 4, "limit": 6,  "early": 0, "scale": None},
         "s0":       {"engines": 4, "limit": 10, "early": 0, "scale": 0, "codewords": 1},
         "s255":     {"engines": 4, "limit": 10, "early": 0, "scale": 255},
         "full_e2":  {"engines": 2, "limit": 10, "early": 0, "scale": None},
@@ -41,6 +42,8 @@ CONFIGS = {
     },
     "f": {
         "full":     {"engines": 4, "limit": 10, "early": 0, "scale": None},
+        "lim2":     {"engines": 4, "limit": 2,  "early": 0, "scale": None},
+        "lim3":     {"engines": 4, "limit": 3,  "early": 0, "scale": None},
         "full_e2":  {"engines": 2, "limit": 10, "early": 0, "scale": None},
     },
 }

@@ -22,7 +22,10 @@ module scppm_dec_tb;
   localparam int SET_A_S0    = 3;
   localparam int SET_A_S255  = 4;
   localparam int SET_F_FULL  = 5;
-  localparam int SET_COUNT   = 6;
+  localparam int SET_A_LIM6  = 6;
+  localparam int SET_F_LIM2  = 7;
+  localparam int SET_F_LIM3  = 8;
+  localparam int SET_COUNT   = 9;
 
   localparam int SET_WORDS   = 4 * WORDS_PER_CODEWORD;
   localparam int CASE_BEATS  = 4 * BEATS_PER_CODEWORD;
@@ -279,12 +282,15 @@ module scppm_dec_tb;
       SET_A_LIM1:  return {"tests/cases/a.lim1", suffix, ".expect.hex"};
       SET_A_S0:    return {"tests/cases/a.s0", suffix, ".expect.hex"};
       SET_A_S255:  return {"tests/cases/a.s255", suffix, ".expect.hex"};
+      SET_A_LIM6:  return {"tests/cases/a.lim6", suffix, ".expect.hex"};
+      SET_F_LIM2:  return {"tests/cases/f.lim2", suffix, ".expect.hex"};
+      SET_F_LIM3:  return {"tests/cases/f.lim3", suffix, ".expect.hex"};
       default:     return {"tests/cases/f.full", suffix, ".expect.hex"};
     endcase
   endfunction
 
   function automatic int set_case(input int set);
-    return (set == SET_F_FULL) ? CASE_F : CASE_A;
+    return (set inside {SET_F_FULL, SET_F_LIM2, SET_F_LIM3}) ? CASE_F : CASE_A;
   endfunction
 
   // The model decodes only the first codeword at SCALE 0.
@@ -363,6 +369,9 @@ module scppm_dec_tb;
     case (set)
       SET_A_EARLY: early = 1;
       SET_A_LIM1:  limit = 1;
+      SET_A_LIM6:  limit = 6;
+      SET_F_LIM2:  limit = 2;
+      SET_F_LIM3:  limit = 3;
       SET_A_S0:    scale = 8'd0;
       SET_A_S255:  scale = 8'd255;
       default:     ;
@@ -793,7 +802,7 @@ module scppm_dec_tb;
   task automatic run_crc_fail();
     longint pulses;
 
-    watchdog_cycles = 2 * decode_bound() + 40000;
+    watchdog_cycles = 6 * decode_bound() + 40000;
     reg_write(REG_INT_ENABLE, {29'h0, INT_CRC_FAIL});
     configure_set(SET_F_FULL);
     push_codeword(SET_F_FULL, 0);
@@ -833,6 +842,20 @@ module scppm_dec_tb;
       bench_fail("DECODED lost to a clear in the cycle of its event");
     wait_idle(decode_bound() + 20000, "failing CRC, clear against event");
     check_state("failing CRC, clear against event");
+
+    // Short decodes of case f, whose words still show every extrinsic
+    // value and every metric passed between engines. The cases hold them
+    // for four engines only.
+    if (engines == 4) begin
+      configure_set(SET_F_LIM2);
+      for (int n = 0; n < case_codewords[CASE_F]; n++)
+        push_codeword(SET_F_LIM2, n);
+      configure_set(SET_F_LIM3);
+      for (int n = 0; n < case_codewords[CASE_F]; n++)
+        push_codeword(SET_F_LIM3, n);
+      wait_idle(4 * decode_bound() + 20000, "failing CRC, two and three iterations");
+      check_state("failing CRC, two and three iterations");
+    end
   endtask
 
   // ---------------------------------------------------------------
@@ -1415,6 +1438,19 @@ module scppm_dec_tb;
     core_cycles(3000);
     reg_write(REG_ITER_LIMIT, 32'h1);
     wait_idle(40000, "limit lowered");
+
+    // Limit 6 at beat 1, raised and lowered during decoding. The cases
+    // hold limit 6 for four engines only.
+    if (engines == 4) begin
+      configure_set(SET_A_LIM6);
+      push_codeword(SET_A_LIM6, 2);
+      wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "limit 6, last beat");
+      core_cycles(3000);
+      reg_write(REG_ITER_LIMIT, 32'hA);
+      core_cycles(3000);
+      reg_write(REG_ITER_LIMIT, 32'h1);
+      wait_idle(40000, "limit 6");
+    end
     check_state("limit change");
   endtask
 

@@ -45,7 +45,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ---------------------------------------------------------------
 # Synthesis and reports
 # ---------------------------------------------------------------
-synthesize
+# The inner stages guide the equivalence check of the final netlist.
+synthesize -stages [file join $out_dir stages]
 report_results       > $out_dir/synth_results.txt
 report_cell_usage    > $out_dir/synth_cells.txt
 report_design_area   > $out_dir/synth_area.txt

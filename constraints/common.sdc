@@ -110,9 +110,12 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 
     # scan_in reaches only the scan data pins at the chain heads, which
-    # capture nothing while scan_en is low. Hold stays checked.
-    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # capture nothing while scan_en is low, and a head may lie in either
+    # clock domain. One fabric period bounds these paths in place of the
+    # clocked check, so that a head in the other domain is still a
+    # bounded crossing. Hold stays checked.
+    set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # scan_out carries the chain tails, which the tester reads only in
-    # shift mode.
-    set_false_path -setup -to [get_ports {scan_out[*]}]
+    # shift mode; the same bound applies.
+    set_max_delay $fabric_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }

@@ -43,9 +43,9 @@ export ADDITIONAL_TYP_LIBS       = $(SRAM_DIR)/lib/$(SLOT_SRAM)_typ_1p20V_25C.li
 #   core area   = (CELL_AREA + MACRO_AREA) / TARGET_UTIL
 #   core width  = sqrt(core area * CORE_ASPECT), on the 0.48 um site grid
 #   core height = core area / core width, on the 3.78 um row grid
-# CELL_AREA comes from the first synthesis: 2,099,697 um2 of cells,
-# of which 22,345 flops gain 324,908 um2 as scan flops.
-export CELL_AREA_UM2             = 2424605
+# CELL_AREA comes from a synthesis of 128,953 cells: 2,191,826 um2 of
+# cells, of which 24,063 flops gain 350,470 um2 as scan flops.
+export CELL_AREA_UM2             = 2542296
 export MACRO_AREA_UM2            = 1503215
 export TARGET_UTIL               = 0.66
 export CORE_ASPECT               = 1.07
@@ -91,14 +91,41 @@ export PLACE_DENSITY             = 0.70
 # repairs after placement and the tree take the timing.
 export GPL_TIMING_DRIVEN         = 0
 export GPL_ROUTABILITY_DRIVEN    = 1
+# The pins are placed with the floorplan, so the placement without
+# them is skipped and the chains are stitched after the full one.
+export POST_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS              ?= $(REPO_DIR)/build/flow/scan_chains.txt
+export POST_DETAIL_PLACE_TCL     = $(FLOW_DIR)/place_repair.tcl
 
 # ---------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------
-# The Liberty fanout limit of 8 binds the tree too.
+# The Liberty fanout limit of 8 binds the tree too. A buffer distance
+# (CTS_BUF_DISTANCE, 151.2 um at least in the layout tool) deepened the
+# tree from 13 to 54 levels and its latency from 2.2 to 3.9 ns, so the
+# builder spaces its buffers itself.
 export CTS_CLUSTER_SIZE          = 8
-export CTS_BUF_DISTANCE          = 100
+# Unbounded, the builder spends 0.7 ns of skew on the data paths,
+# and registers on port paths must stay within 0.3 ns of the mean.
+export CTS_MAX_SKEW              = 0.30
+export CTS_ARGS                  = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING    = 1
 export POST_CTS_TCL              = $(FLOW_DIR)/post_cts.tcl
+# The SRAM clock pins are driven this far ahead of the registers'
+# mean arrival, since a read takes about 6.5 ns at the slow corner.
+export SRAM_CLOCK_LEAD           = 1.0
 export HOLD_SLACK_MARGIN         = 0.1
 export SETUP_SLACK_MARGIN        = 0.0
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL     = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_SETUP_MARGIN        = $(SETUP_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN         = $(HOLD_SLACK_MARGIN)
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Decap cells break rule M1.b of the kit's deck.
+export FILL_CELLS                = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS       = 1

@@ -1,52 +1,96 @@
 # ---------------------------------------------------------------
-# flow.mk : synthesis and layout of scppm_dec through placement
+# flow.mk : synthesis and layout of scppm_dec through routing
 # ---------------------------------------------------------------
 
 FLOW_REPO      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-include $(FLOW_REPO)/tools/tools.mk
 
 FLOW_BUILD     ?= $(FLOW_REPO)/build/flow
 FLOW_RESULTS    = $(FLOW_BUILD)/results/ihp-sg13g2/scppm_dec/base
+FLOW_REPORTS    = $(FLOW_BUILD)/reports/ihp-sg13g2/scppm_dec/base
+FLOW_LOGS       = $(FLOW_BUILD)/logs/ihp-sg13g2/scppm_dec/base
 FLOW_NETLIST    = $(FLOW_BUILD)/synth/scppm_dec.v
+FLOW_STAGES     = $(FLOW_BUILD)/synth/stages
 FLOW_SDC       ?= $(FLOW_REPO)/constraints/func.sdc
 FLOW_DESIGN    ?= $(FLOW_REPO)/design.json
+FLOW_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN) 2>/dev/null)
+FLOW_PENDING    = $(FLOW_REPO)/signoff/pending
 PLACED_DEF      = $(FLOW_BUILD)/placed.def
 PLACED_PICTURE  = $(FLOW_REPO)/doc/layout_placed.png
 PICTURE_WIDTH  ?= 1000
 SLICE_LIST      = $(FLOW_BUILD)/slices.txt
+SCAN_CHAINS     = $(FLOW_BUILD)/scan_chains.txt
+ROUTE_REPORT    = $(FLOW_BUILD)/route_report.txt
 NUM_CORES      ?= 8
-PLACE_HOOKS     = $(addprefix $(FLOW_REPO)/flow/,floorplan.tcl pins.tcl scan_swap.tcl slices.tcl pdn.tcl tracks.tcl fastroute.tcl)
 
 SRAM_MASTERS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
 FLOW_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef)
+
+# Hook scripts by the stage that sources them
+PLACE_HOOKS     = $(addprefix $(FLOW_REPO)/flow/,floorplan.tcl pins.tcl scan_swap.tcl slices.tcl pdn.tcl \
+                                                 tracks.tcl fastroute.tcl scan_stitch.tcl place_repair.tcl)
+CTS_HOOKS       = $(addprefix $(FLOW_REPO)/flow/,post_cts.tcl sram_clock.tcl)
+
+include $(FLOW_REPO)/tools/tools.mk
 
 ORFS            = $(MAKE) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk \
                   WORK_HOME=$(FLOW_BUILD) \
                   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
                   SLICE_REPORT=$(SLICE_LIST) \
+                  SCAN_CHAINS=$(SCAN_CHAINS) \
                   OPENROAD_EXE=$(LAYOUT_EXE) \
                   NUM_CORES=$(NUM_CORES)
 # The flow remakes every stage on each call unless its copies of the
 # netlist and SDC are marked as old.
 ORFS_KEEP       = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow flow-synth flow-place flow-report flow-picture flow-check flow-early flow-clean
+.PHONY: flow flow-synth flow-place flow-report flow-picture flow-check flow-early flow-cts flow-grt flow-route \
+        flow-final flow-route-check flow-clean
 
-flow: flow-report flow-check flow-early
+flow: flow-report flow-check flow-early flow-route-check flow-equivalence
+
+# ---------------------------------------------------------------
+# Stage settings
+# ---------------------------------------------------------------
+# Each layout stage depends on a file of the config.mk values that it
+# reads, rewritten only when one of them changes.
+SETTINGS_DIR    = $(FLOW_BUILD)/settings
+PLACE_SETTINGS  = PLATFORM CORNERS ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS ADDITIONAL_FAST_LIBS CORE_AREA DIE_AREA \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+                  POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MAKE_TRACKS FASTROUTE_TCL POST_FLOORPLAN_TCL \
+                  IO_CONSTRAINTS POST_MACRO_PLACE_TCL POST_TAPCELL_TCL PDN_TCL SETUP_SLACK_MARGIN
+CTS_SETTINGS    = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SRAM_CLOCK_LEAD HOLD_SLACK_MARGIN
+ROUTE_SETTINGS  = PRE_GLOBAL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT \
+                  FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+EMPTY          :=
+SPACE          := $(EMPTY) $(EMPTY)
+COMMA          := ,
+comma_list      = $(subst $(SPACE),$(COMMA),$(strip $(1)))
+ifneq ($(MAKECMDGOALS),flow-clean)
+$(shell python3 $(FLOW_REPO)/flow/stage_settings.py $(FLOW_REPO)/flow/config.mk $(SETTINGS_DIR) \
+    place=$(call comma_list,$(PLACE_SETTINGS)) cts=$(call comma_list,$(CTS_SETTINGS)) \
+    route=$(call comma_list,$(ROUTE_SETTINGS)))
+endif
 
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
-$(FLOW_BUILD)/synth/files.txt: $(FLOW_DESIGN)
-	mkdir -p $(dir $@)
-	python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' \
-	    $< $(FLOW_REPO) > $@
+# Synthesis and the equivalence reference read one copy of the RTL,
+# taken when synthesis starts, since the sources change while the
+# layout runs.
+$(FLOW_BUILD)/synth/files.txt: $(FLOW_DESIGN) $(addprefix $(FLOW_REPO)/,$(FLOW_RTL))
+	rm -rf $(FLOW_BUILD)/synth/source
+	mkdir -p $(FLOW_BUILD)/synth/source
+	cd $(FLOW_REPO) && cp --parents $(FLOW_RTL) $(FLOW_BUILD)/synth/source/
+	printf '%s\n' $(addprefix $(FLOW_BUILD)/synth/source/,$(FLOW_RTL)) > $@
 
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth/files.txt $(FLOW_SDC) $(FLOW_REPO)/constraints/common.sdc $(TOOLS_DIR)/synth.tcl
+	rm -rf $(FLOW_STAGES)
 	$(SYNTHESIZE) $(dir $@) $< $(FLOW_SDC) > $(dir $@)/synth.log 2>&1 || (tail -20 $(dir $@)/synth.log; false)
 	grep -E "FLOW-040|FLOW-042" $(dir $@)/synth.log || true
 
@@ -61,8 +105,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST)
 
 # The flow does not follow its hook scripts, so every stage from the
 # floorplan on is made again when one of them changes.
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_synth.odb $(PLACE_HOOKS) $(FLOW_REPO)/flow/config.mk
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_synth.odb $(PLACE_HOOKS) $(SETTINGS_DIR)/place.txt
+	rm -f $(FLOW_RESULTS)/[2-6]_* $(FLOW_LOGS)/[2-6]_*
 	$(ORFS) $(ORFS_KEEP) place
 
 flow-place: $(FLOW_RESULTS)/3_place.odb
@@ -77,6 +121,45 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(FLOW_REPO)/flow/place_report.tcl $(
 	grep -A22 "^worst setup paths" $(FLOW_BUILD)/place_timing.txt
 
 flow-report: $(PLACED_DEF)
+
+# ---------------------------------------------------------------
+# Clock tree, routing and the final views
+# ---------------------------------------------------------------
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS) $(SETTINGS_DIR)/cts.txt
+	rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_LOGS)/[4-6]_*
+	$(ORFS) $(ORFS_KEEP) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPO)/flow/global_route.tcl $(SETTINGS_DIR)/route.txt
+	rm -f $(FLOW_RESULTS)/[5-6]_* $(FLOW_LOGS)/[5-6]_*
+	$(ORFS) $(ORFS_KEEP) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPO)/flow/route_repair.tcl
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
+	$(ORFS) $(ORFS_KEEP) route
+
+# The final step writes the database, DEF and netlist, extracts and
+# streams the GDS.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	$(ORFS) $(ORFS_KEEP) finish
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
+
+# ---------------------------------------------------------------
+# Routed timing, router DRC and the open list
+# ---------------------------------------------------------------
+$(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/route_report.tcl
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_REPORT=$@ \
+	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/route_report.tcl > $(FLOW_BUILD)/route_timing.txt 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/route_timing.txt; false)
+
+flow-route-check: $(ROUTE_REPORT)
+	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(FLOW_REPORTS)/5_route_drc.rpt \
+	    --pending $(FLOW_PENDING) --name scppm_dec
 
 # ---------------------------------------------------------------
 # Picture, floorplan check and early sign-off
@@ -96,4 +179,4 @@ flow-early: $(PLACED_DEF)
 	cd $(FLOW_REPO) && signoff run signoff/scppm_dec.toml --early $(PLACED_DEF)
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(SETTINGS_DIR)

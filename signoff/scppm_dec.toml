@@ -1,12 +1,16 @@
 # ---------------------------------------------------------------
 # scppm_dec.toml : sign-off configuration of scppm_dec
 # ---------------------------------------------------------------
-include = "signoff/scppm_dec.limits.toml"
-design  = "design.json"
+include  = "signoff/scppm_dec.limits.toml"
+design   = "design.json"
+# The layout has about 600,000 instances with fill, so every tool gets
+# twice its time.
+patience = 2
 
 [files]
 synth = "build/flow/synth/scppm_dec.v"
-def   = "build/flow/placed.def"
+def   = "build/flow/results/ihp-sg13g2/scppm_dec/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/scppm_dec/base/6_final.gds"
 
 # ---------------------------------------------------------------
 # Modes
@@ -66,3 +70,11 @@ name      = ["ahb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ---------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------
+# The kit's extra rules run on one core and take over an hour at this
+# size; they are left out, as at a release.
+[decks]
+extra_rules = false

@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 include model/cases.mk
 include flow/flow.mk
 
-.PHONY: all ci bench mutants function signoff clean
+.PHONY: all ci bench mutants function two-engines signoff clean
 
 all: flow
 
@@ -24,6 +24,10 @@ mutants:
 # Bench and mutants in one run, as continuous integration takes them
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Sustained workload of the half-rate variant, outside sign-off
+two-engines:
+	scripts/two_engines.sh
 
 # ---------------------------------------------------------------
 # Continuous integration

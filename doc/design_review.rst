@@ -41,7 +41,7 @@ The findings and their cover are given in the table below.
    R5    Starting values at the first iteration    medium   Starting-value table (spec 9.4), first inner   runs ``test=back_to_back``,
          and at codeword and engine edges were              half reads gated off                           ``test=workload``
          undefined.
-   R6    The two-engine variant was only           medium   Two-engine mapping and figures stated          two-engine workload (runs/)
+   R6    The two-engine variant was only           medium   Two-engine mapping and figures stated          make two-engines (runs/sim-two-engines.rst)
          elaborated, and its figures were unknown.          (spec 13)
    R7    The outer window turnaround was missing   medium   Sliding outer window, reads on port A and      ``FIGURE iteration_cycles`` of
          from the cycle budget.                             writes on port B one window behind (spec 12.2) ``test=workload``

@@ -788,7 +788,87 @@ halves of the codeword and so in different banks.
    Codeword period             65,520 (half rate)
    =========================== =========================
 
-14. Test
+14. Floorplan and clocking
+==========================
+
+14.1 Outline
+------------
+
+The core area is the standard cells with their scan flops plus the
+macros, over the utilization of 66%. The first synthesis of the full
+design gave 2,191,826 um2 of cells, and its 24,063 flops add 350,470 um2
+as scan flops, so the cells take 2,542,296 um2. The ten macros take
+6 x 150,100 + 4 x 150,650 = 1,503,215 um2.
+
+.. code-block:: text
+
+   core area   = (2,542,296 + 1,503,215) / 0.66      = 6,129,562 um2
+   core width  = sqrt(6,129,562 x 1.07), 0.48 um grid = 2,560.80 um
+   core height = area / width, 3.78 um row grid       = 2,392.74 um
+   die         = core + 2 x (7.68, 7.56) um margin    = 2,576.16 x 2,407.86 um
+
+The die is 6.203 mm2 with an aspect ratio of 1.07, within the limits of
+7 mm2 and 1.3:1. The core margin is two rows, enough for the pin shapes
+and their first vias. The outline is computed in flow/config.mk from
+these figures and is fixed at RTL freeze.
+
+14.2 Macros and strips
+----------------------
+
+The macros are placed as the data flow runs, as the table below gives.
+They are never rotated, because their pins and supply straps would
+then cross the preferred routing directions.
+
+.. table:: Macro placement
+
+   =============== ================================== ==============
+   Macros          Place                              Orientation
+   =============== ================================== ==============
+   S0, S1, S2      bottom row, on the core edge       MX, pins up
+   S3, S4, S5      top row, on the core edge          R0, pins down
+   L0, L1          centre band, under engines 0, 1    R0, pins down
+   L2, L3          back to back with L0 and L1        MX, pins up
+   =============== ================================== ==============
+
+Engines 0 and 1 fill the strip between the bottom row and L0/L1, and
+engines 2 and 3 the strip between L2/L3 and the top row. Each strip is
+about 1,280 x 750 um. The centre band holds the packer at its west end,
+the crossbar and controller in a 160 um column between the banks, and
+the output, CRC and register interface at its east end. A slot macro
+has about 200 signal pins on its 784 um edge, so its pin edge keeps a
+20 um keep-out in which those wires turn and spread before they meet
+cells, and the other edges keep 10 um.
+
+A floorplan script places each engine's branch-metric, state-metric and
+LLR registers in bit columns beside the SRAM pins that feed them, and
+every such register must end within one row of its site after detailed
+placement.
+
+14.3 Pins and power grid
+------------------------
+
+The slot stream, core_clk, core_rst_n, scan_in, scan_en and scan_mode
+are on the west edge at the packer's height, and the decoded stream,
+AHB-Lite and scan_out on the east edge. Signals route on Metal2 to
+TopMetal1. The grid has Metal1 rails, Metal5 straps over every SRAM's
+Metal4 supply pins, and TopMetal1 straps of 4 um at a 50.4 um pitch that
+are the block's supply pins. TopMetal2 belongs to the chip grid, whose
+crossings with the TopMetal1 straps feed the block.
+
+14.4 Clocks
+-----------
+
+An SRAM read takes about 6.5 ns from its clock at the slow corner, so
+every SRAM output goes straight into a register at the pin, and the
+fourteen SRAM clock pins are driven about 1 ns ahead of the registers'
+mean clock arrival by a scripted step after the tree is built. The SRAM
+inputs have over 4 ns to spare, which pays for the early clock. The core
+tree serves about 24,000 registers and the fabric tree about 500 at the
+east end. Clock gates sit on each engine's inner datapath, LLR lanes and
+outer window registers, on the packer, the controller, the output queue
+and the register file.
+
+15. Test
 ========
 
 All registers are scan registers on 16 chains with lengths that differ

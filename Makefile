@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 include model/cases.mk
 include flow/flow.mk
 
-.PHONY: all ci bench mutants function two-engines signoff clean
+.PHONY: all ci bench mutants function two-engines picture-routed signoff clean
 
 all: flow
 
@@ -28,6 +28,10 @@ function:
 # Sustained workload of the half-rate variant, outside sign-off
 two-engines:
 	scripts/two_engines.sh
+
+# Routed picture for the README, drawn from the final GDS
+picture-routed: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/layout_routed.png
 
 # ---------------------------------------------------------------
 # Continuous integration

@@ -11,7 +11,11 @@ about 129,000 cells, and is built for 130 MHz at the slow corner
 the port and register behaviour is in
 [doc/interface.rst](doc/interface.rst).
 
-![scppm_dec placed](doc/layout_placed.png)
+![scppm_dec routed, metal layers](doc/layout_routed.png)
+
+The picture shows the routed GDS (Metal1 to TopMetal1) of the flow run
+of commit f8c63f6, drawn by `make picture-routed`; the placed view is
+[doc/layout_placed.png](doc/layout_placed.png).
 
 The block is **not signed off**. It has been routed with no router
 violation and positive slack in the flow, but the sign-off command has

@@ -30,6 +30,7 @@ um2 without fill.
    005   005-sram-clocks          tree, repaired    +0.389   0.000     +0.100   3,045        none   4,241,070
    006   006-route                GDS               +0.050   0.000     +0.015   1            0      4,257,213
    007   007-corner-keepouts      GDS               -0.510   -4.641    +0.100   1            0      4,283,181
+   008   008-clean-checkout       GDS               +0.008   0.000     +0.101   not kept     0      4,184,296
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,

@@ -6,7 +6,7 @@ from the photon-counting front end, runs up to ten turbo iterations
 between an inner accumulator-PPM decoder and an outer rate-1/2
 convolutional decoder on four SISO engines, checks a 32-bit CRC after
 each iteration and streams the decoded bits out. It holds ten SRAMs and
-about 129,000 cells, and is built for 130 MHz at the slow corner
+about 132,000 cells, and is built for 130 MHz at the slow corner
 (1.08 V, 125 C). The specification is [doc/spec.rst](doc/spec.rst) and
 the port and register behaviour is in
 [doc/interface.rst](doc/interface.rst).
@@ -30,21 +30,30 @@ timing with its extraction rules, not from the sign-off command.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.692 ns, setup uncertainty 0.23 ns, 5% derate | WNS +0.050 ns, TNS 0 (flow) | runs/006-route.rst |
-| Hold, fast corner | >= 0 with 0.05 ns uncertainty | WNS +0.015 ns (flow) | runs/006-route.rst |
+| Core clock, slow corner | 7.692 ns, setup uncertainty 0.23 ns, 5% derate | WNS +0.008 ns, TNS 0 (flow) | runs/008-clean-checkout.rst |
+| Hold, fast corner | >= 0 with 0.05 ns uncertainty | WNS +0.101 ns (flow) | runs/008-clean-checkout.rst |
+| Placed WNS after placement repair | within 5% of the period (-0.385 ns) | +0.017 ns | runs/008-clean-checkout.rst |
 | Iteration | <= 2,600 cycles | 2,482 cycles | bench `test=workload` |
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
-| Cells | planned 105,000, ceiling 210,000 | 128,953 synthesized | runs/004-floorplan-scan-bounds.rst |
-| Die area | <= 7 mm2 | 6.203 mm2 | runs/004-floorplan-scan-bounds.rst |
+| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized, 24,141 registers | runs/008-clean-checkout.rst |
+| Die area | <= 7 mm2 | 6.203 mm2 (2,576.16 x 2,407.86 um) | scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
-| Utilization at the floorplan | 66% | 66.0% | scripts/check_floorplan.py |
-| Slice registers within one row of their site | all | 1,680 of 1,680 | scripts/check_floorplan.py |
-| Scan chains | 16, lengths within one | 16 of 1,396 or 1,397 | scripts/check_chains.py |
-| Router violations | 0 | 0 | runs/006-route.rst |
+| Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
+| Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |
+| Scan chains | 16, lengths within one | 16 of 1,508 or 1,509, one lockup latch | flow/scan_stitch.tcl |
+| Router violations | 0 | 0, no unrouted net | scripts/check_route.py |
+| Equivalence of the final netlist with the RTL | proved | proved | tools/ equivalence target |
 | RTL coverage | 90% of lines and branches | 99.9% of lines, 99.1% of branches | sign-off coverage check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 60% of 30 (open), control passes | sign-off mutant check |
 | Static IR drop | <= 3% a rail | not yet measured | open |
 | DRC and LVS (IHP decks) | clean | not yet run | open |
+
+The figures in the first rows come from the layout flow's own timing
+with its extraction rules, not from the sign-off command. All rows but
+the two-engine note below come from the integration run of commit
+f8c63f6 on a clean checkout (runs/008-clean-checkout.rst), which took
+30 minutes on this machine.
 
 Two engines (the half-rate variant, simulated outside sign-off) give
 an iteration of 4,844 cycles, a latency of 48,591 cycles and a codeword

@@ -67,8 +67,12 @@ the ten-run bench, which passes in the sign-off command's bench check;
 the floorplan, power grid, slice placement, scan insertion and stitching,
 clock tree with the SRAM clocks 1 ns early, routing and GDS in the flow.
 
-Open: the mutant score (60% against 85%), the whole sign-off run in
-every mode with its IR drop, DRC and LVS, and the items in
+Open: the mutant score (60% against 85%); sign-off's own slack check on
+the routed design, which reads -0.193 ns of setup at the slow corner on
+16 endpoints of an inner lane loop and -1.49 ns of hold in shift mode on
+the crossing synchronizers' first stages, and one scan input without a
+port buffer; the whole sign-off run in every mode with its IR drop, DRC
+and LVS, which has not been run. Each measured miss is listed in
 [signoff/pending](signoff/pending). RTL freeze has not been declared.
 
 ## Building and testing

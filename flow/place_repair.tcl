@@ -20,39 +20,64 @@ proc place_worst_paths {label count} {
 }
 
 # ---------------------------------------------------------------
-# Output port buffers
+# Port buffers
 # ---------------------------------------------------------------
 # The scan outputs are tied low until the chains are stitched after
-# global placement, so the flow's port buffering passed them by. Each
-# output that a register or gate drives directly gets a buffer of its
-# own at the port.
+# global placement, so the flow's port buffering passed them by, and
+# repairs took the buffer off one scan input whose chain head stands
+# near its pin. Each port other than a clock gets a buffer of its own
+# at its pin where a gate meets it directly, and the repairs from here
+# on keep port buffers.
 set port_buffer sg13g2_buf_4
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set added 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set net [$bterm getNet]
-    set driver ""
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc port_direct {net direction} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [[[$iterm getInst] getMaster] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$direction eq "OUTPUT" && [$iterm isOutputSignal] && ![string match sg13g2_buf_* $master]
+            && ![string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {$direction eq "INPUT" && [$iterm isInputSignal] && ![string match sg13g2_buf_* $master]} {
+            return 1
         }
     }
-    if {$driver eq "" || [string match sg13g2_buf_* $driver] || [string match sg13g2_tie* $driver]} continue
+    return 0
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    set direction [$bterm getIoType]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $direction ni {INPUT OUTPUT} || [$bterm getName] in $clock_ports} continue
+    if {![port_direct $net $direction]} continue
     set name   [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "${name}_buffer"]
-    set output [odb::dbNet_create $block "${name}_port"]
-    $bterm disconnect
-    $bterm connect $output
+    set port   [odb::dbNet_create $block "${name}_port"]
+    if {$direction eq "OUTPUT"} {
+        $bterm disconnect
+        $bterm connect $port
+    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $port
+        }
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    [$buffer findITerm X] connect $port
     set box [$bterm getBBox]
     $buffer setLocation [$box xCenter] [$box yCenter]
     $buffer setPlacementStatus PLACED
     incr added
 }
-puts "place_repair: $added output ports buffered"
+puts "place_repair: $added ports buffered"
+set_opt_config -keep_port_buffers 1
 
 estimate_parasitics -placement
 place_summary before

@@ -2,8 +2,8 @@
 # sram_clock.tcl : SRAM clock pins ahead of the register tree
 # ---------------------------------------------------------------
 # An SRAM read takes about 6.5 ns at the slow corner, while address
-# and write data have over 4 ns to spare, so each SRAM clock pin is
-# driven SRAM_CLOCK_LEAD ahead of the registers' mean arrival.
+# and write data have time to spare, so each SRAM clock pin is driven
+# SRAM_CLOCK_LEAD ahead of the registers' mean arrival.
 # Needs the tree, propagated clocks and placement parasitics.
 
 set sram_clock         core_clk
@@ -117,8 +117,9 @@ proc sram_net_arrival {net clock scene} {
     expr {($early + $late) / 2}
 }
 
+# A netlist may not give a cell and a wire one name, so the two differ.
 proc sram_buffer {pin name cell x y} {
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name -location [list $x $y]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net -location [list $x $y]
 }
 
 # Puts the pin on the net behind a buffer at the macro and repeaters
@@ -174,7 +175,7 @@ set hubs [expr {min($sram_fanout_limit - [sram_loads $sram_root],
                     int(ceil(double([llength $sram_iterms]) / $sram_net_loads)))}]
 for {set k 0} {$k < $hubs} {incr k} {
     set hub     [odb::dbInst_create $block [[ord::get_db] findMaster $sram_hub_cell] sram_clock_hub_$k]
-    set hub_net [odb::dbNet_create $block sram_clock_hub_$k]
+    set hub_net [odb::dbNet_create $block sram_clock_hub_net_$k]
     [$hub findITerm A] connect $sram_root
     [$hub findITerm X] connect $hub_net
     $hub setLocation [$port_box xCenter] [$port_box yCenter]

@@ -55,7 +55,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

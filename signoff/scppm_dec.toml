@@ -72,6 +72,61 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ---------------------------------------------------------------
+# Allowed structures
+# ---------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the fabric registers to the core registers, transparent while the launching clock is low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file has no wait states and answers OKAY, so HREADYOUT is always 1 and HRESP always 0, as the port table states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the registers are words at word addresses with fields in write data bits 7 to 0; the transfer size and the sequential bit of HTRANS change nothing"
+
+# ---------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_ahb_regs.u_config_sender.req", "u_regs.u_config_receiver.ack",
+          "u_regs.u_status_sender.req", "u_regs.u_ahb_regs.u_status_receiver.ack"]
+reason = "request and acknowledge of the four-phase handshakes that carry the configuration and status words"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_alive", "u_regs.u_ahb_regs.fabric_alive"]
+reason = "each domain's alive flag, set once its reset is released, tells the other domain that the held words on its side are valid"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_ahb_regs.u_config_sender.held", "u_regs.u_status_sender.held"]
+reason = "each held word stays unchanged from its request until the acknowledge returns, and the receiver loads it on the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchroniser"
+
+# In test mode the reset synchroniser is bypassed, so that the tester
+# drives the core registers' resets directly from the port.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the reset synchroniser, and the tester holds core_rst_n high through shift and capture and changes it only with both clocks stopped"
+
+# ---------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------
 # The kit's extra rules run on one core and take over an hour at this

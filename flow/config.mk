@@ -122,10 +122,20 @@ export SETUP_SLACK_MARGIN        = 0.0
 # ---------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL     = $(FLOW_DIR)/route_repair.tcl
-export ROUTE_SETUP_MARGIN        = $(SETUP_SLACK_MARGIN)
+# The router's repair times nominal wires, which read the routed lane
+# paths of run 010 0.40 ns faster than sign-off's slow corner does, so
+# it aims further.
+export ROUTE_SETUP_MARGIN        = 0.45
 export ROUTE_HOLD_MARGIN         = $(HOLD_SLACK_MARGIN)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Decap cells break rule M1.b of the kit's deck.
 export FILL_CELLS                = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS       = 1
+
+# ---------------------------------------------------------------
+# Routed repair on the corners' extracted wires
+# ---------------------------------------------------------------
+export ECO_SETUP_MARGIN          = 0.05
+export ECO_HOLD_MARGIN           = 0.05
+export ECO_ROUNDS                = 3

@@ -20,6 +20,9 @@ PICTURE_WIDTH  ?= 1000
 SLICE_LIST      = $(FLOW_BUILD)/slices.txt
 SCAN_CHAINS     = $(FLOW_BUILD)/scan_chains.txt
 ROUTE_REPORT    = $(FLOW_BUILD)/route_report.txt
+ECO_DIR         = $(FLOW_BUILD)/eco
+FINAL_SPEF      = $(FLOW_BUILD)/final.spef
+RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 NUM_CORES      ?= 8
 
 SRAM_MASTERS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -50,7 +53,7 @@ ORFS            = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS_KEEP       = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow flow-synth flow-place flow-report flow-picture flow-check flow-early flow-cts flow-grt flow-route \
-        flow-final flow-route-check flow-clean
+        flow-eco flow-final flow-route-check flow-clean
 
 flow: flow-report flow-check flow-early flow-route-check flow-equivalence
 
@@ -67,6 +70,7 @@ PLACE_SETTINGS  = PLATFORM CORNERS ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS ADDITION
 CTS_SETTINGS    = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SRAM_CLOCK_LEAD HOLD_SLACK_MARGIN
 ROUTE_SETTINGS  = PRE_GLOBAL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT \
                   FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+ECO_SETTINGS    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS
 EMPTY          :=
 SPACE          := $(EMPTY) $(EMPTY)
 COMMA          := ,
@@ -74,7 +78,7 @@ comma_list      = $(subst $(SPACE),$(COMMA),$(strip $(1)))
 ifneq ($(MAKECMDGOALS),flow-clean)
 $(shell python3 $(FLOW_REPO)/flow/stage_settings.py $(FLOW_REPO)/flow/config.mk $(SETTINGS_DIR) \
     place=$(call comma_list,$(PLACE_SETTINGS)) cts=$(call comma_list,$(CTS_SETTINGS)) \
-    route=$(call comma_list,$(ROUTE_SETTINGS)))
+    route=$(call comma_list,$(ROUTE_SETTINGS)) eco=$(call comma_list,$(ECO_SETTINGS)))
 endif
 
 # ---------------------------------------------------------------
@@ -133,9 +137,30 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPO)/flow/global_
 	rm -f $(FLOW_RESULTS)/[5-6]_* $(FLOW_LOGS)/[5-6]_*
 	$(ORFS) $(ORFS_KEEP) grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPO)/flow/route_repair.tcl
+# The routed database of the flow is the ECO's result, so the flow's own
+# copy of the filled design is taken away.
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPO)/flow/route_repair.tcl
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
 	$(ORFS) $(ORFS_KEEP) route
+	rm -f $(FLOW_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------
+# Routed repair on the corners' extracted wires
+# ---------------------------------------------------------------
+ECO_ENV         = ECO_DIR=$(ECO_DIR) ECO_SETTINGS=$(SETTINGS_DIR)/eco.txt SCPPM_SDC=$(FLOW_SDC) \
+                  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPO)/flow/eco.tcl $(FLOW_REPO)/flow/parasitics.tcl \
+                             $(FLOW_REPO)/flow/fastroute.tcl $(FLOW_REPO)/flow/global_route.tcl $(SETTINGS_DIR)/eco.txt \
+                             $(FLOW_SDC) $(FLOW_REPO)/constraints/common.sdc
+	rm -rf $(ECO_DIR) $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	mkdir -p $(ECO_DIR)
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(ECO_DIR)/drc.rpt
+	$(ECO_ENV) ECO_INPUT=$< ECO_OUTPUT=$(ECO_DIR)/5_route.odb \
+	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/eco.log; false)
+	grep "^eco:" $(ECO_DIR)/eco.log
+	cp $(ECO_DIR)/5_route.odb $@
 
 # The final step writes the database, DEF and netlist, extracts and
 # streams the GDS.
@@ -145,20 +170,23 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
-flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-route: $(FLOW_RESULTS)/5_3_fillcell.odb
+flow-eco: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------
 # Routed timing, router DRC and the open list
 # ---------------------------------------------------------------
-$(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/route_report.tcl
+# The route report also writes the final SPEF, nominal and for each
+# corner.
+$(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/route_report.tcl $(FLOW_REPO)/flow/parasitics.tcl
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_REPORT=$@ \
+	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc FINAL_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) ROUTE_REPORT=$@ \
 	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/route_report.tcl > $(FLOW_BUILD)/route_timing.txt 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/route_timing.txt; false)
 
 flow-route-check: $(ROUTE_REPORT)
-	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(FLOW_REPORTS)/5_route_drc.rpt \
+	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(ECO_DIR)/drc.rpt \
 	    --pending $(FLOW_PENDING) --name scppm_dec
 
 # ---------------------------------------------------------------

@@ -13,8 +13,8 @@ foreach lib $::env(FAST_LIBS) {
 read_db  $::env(FINAL_ODB)
 read_sdc $::env(FINAL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+corner_parasitics $::env(FINAL_SPEF)
 
 set block [ord::get_db_block]
 set figures {}
@@ -74,6 +74,15 @@ foreach inst [$block getInsts] {
     }
 }
 dict set figures unconnected_supply_pins [llength $open_supplies]
+
+# The final netlist may not give a cell and a wire one name, which
+# Verilog readers refuse.
+set net_names {}
+foreach net [$block getNets] {
+    dict set net_names [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] { expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]} }]
+dict set figures name_clashes [llength $clashes]
 dict set figures instances [llength [$block getInsts]]
 dict set figures cell_area_um2 [format %.0f [expr {[rsz::design_area] * 1e12}]]
 
@@ -91,6 +100,9 @@ foreach name [lrange $unconstrained 0 9] {
 }
 foreach name [lrange $unrouted 0 9] {
     puts "route_report: unrouted $name"
+}
+foreach name [lrange $clashes 0 9] {
+    puts "route_report: cell and wire both named $name"
 }
 foreach name [lrange $open_supplies 0 9] {
     puts "route_report: supply pin not on its net $name"

@@ -14,8 +14,8 @@ this folder, named by its number. The figures of each run are given in
 the table below. Slack is at the slow corner for setup and at the
 worse corner for hold, in ns, on placement parasitics up to the clock
 tree and on extracted wires after routing. Overflow is in tracks over
-the adjusted capacity of global routing, and area is the cell area in
-um2 without fill.
+the adjusted capacity of global routing, and area is that of the cells and
+macros in um2, without fill.
 
 .. table:: Runs
 
@@ -31,8 +31,14 @@ um2 without fill.
    006   006-route                GDS               +0.050   0.000     +0.015   1            0      4,257,213
    007   007-corner-keepouts      GDS               -0.510   -4.641    +0.100   1            0      4,283,181
    008   008-clean-checkout       GDS               +0.008   0.000     +0.101   not kept     0      4,184,296
+   009   009-signoff-slack        GDS               -0.194   -1.281    +0.100   8            0      4,293,731
+   010   010-final-layout         GDS               +0.235   0.000     +0.101   7            0      4,302,283
+   011   011-corner-wires-eco     ECO, outside      -0.045   -0.131    +0.083   none         none   none
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
-and its figures are in its record. Hold before the tree is shown as
+and its figures are in its record. From run 011 on, routed slack is read
+on the corners' wire loads that sign-off uses (capacitance times 1.12
+at the slow corner and 0.88 at the fast one), and run 011 tried the ECO
+stage on run 010's routed database outside the flow. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.

@@ -3,7 +3,8 @@
 # check_route.py : routed design against the open list
 # ---------------------------------------------------------------
 """Check the routed scppm_dec: router DRC markers, unrouted nets, supply
-pins off their nets, unconstrained endpoints and negative slack. A miss
+pins off their nets, cells named like a wire, unconstrained endpoints
+and negative slack. A miss
 passes only if signoff/pending lists it under the key that sign-off
 would give it (NAME:CHECK or NAME:CHECK:ITEM, with * in NAME and ITEM).
 
@@ -19,7 +20,7 @@ import sys
 MODE = "func"
 # Sign-off's names of the flow's corners
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-REQUIRED = ["unrouted_nets", "unconnected_supply_pins", "unconstrained_endpoints"] + [
+REQUIRED = ["unrouted_nets", "unconnected_supply_pins", "unconstrained_endpoints", "name_clashes"] + [
     f"{side}_{figure}_{corner}" for side in ("setup", "hold") for figure in ("wns", "tns") for corner in CORNERS]
 
 
@@ -137,6 +138,8 @@ def main():
     judge("routing", "opens", figures["unrouted_nets"] > 0, f"{figures['unrouted_nets']:.0f} unrouted nets")
     judge("grid", "supply_pins", figures["unconnected_supply_pins"] > 0,
           f"{figures['unconnected_supply_pins']:.0f} supply pins off their nets")
+    judge("netlist", "name_clashes", figures["name_clashes"] > 0,
+          f"{figures['name_clashes']:.0f} cells named like a wire")
     judge("constrained", "endpoints", figures["unconstrained_endpoints"] > 0,
           f"{figures['unconstrained_endpoints']:.0f} unconstrained endpoints")
     for side in ("setup", "hold"):

@@ -1,0 +1,244 @@
+# ---------------------------------------------------------------
+# eco.tcl : timing repair of the routed design on extracted wires
+# ---------------------------------------------------------------
+# The router's repair times nominal wires, which read the lane paths of
+# run 010 0.39 ns better than sign-off's corners do. Each round here
+# times the routed design on the corners' extracted wires, buffers slow
+# stages of late paths, repairs hold where it misses, and routes the
+# touched nets again. Cells that the round leaves alone keep their
+# places.
+
+set flow_dir [file dirname [file normalize [info script]]]
+set eco_dir  $::env(ECO_DIR)
+
+# Stage settings, one 'NAME = value' line each
+set settings {}
+set channel [open $::env(ECO_SETTINGS)]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(\w+) = (.*)$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS} {
+    if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
+        error "eco: no $name in $::env(ECO_SETTINGS)"
+    }
+    set ::env($name) [dict get $settings $name]
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set rounds       $::env(ECO_ROUNDS)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SCPPM_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/fastroute.tcl
+source $flow_dir/global_route.tcl
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------
+source $flow_dir/parasitics.tcl
+
+proc routed_timing {label} {
+    corner_parasitics $::eco_dir/$label.spef
+    set figures [list \
+        [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+        [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+    puts [format "eco: %-10s setup wns %8.3f tns %9.3f  hold wns %8.3f (slow) %8.3f (fast)" $label {*}$figures]
+    foreach spef [glob -nocomplain $::eco_dir/$label*.spef] {
+        file delete $spef
+    }
+    return $figures
+}
+
+# ---------------------------------------------------------------
+# Nets whose pins change
+# ---------------------------------------------------------------
+proc signal_nets {} {
+    lmap net [$::block getNets] {
+        expr {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ? [continue] : $net}
+    }
+}
+
+proc net_shapes {} {
+    set shapes {}
+    foreach net [signal_nets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# ---------------------------------------------------------------
+# Slow stages of late paths
+# ---------------------------------------------------------------
+# The timer's repair weighs its moves on estimated wires and took each
+# one back here. The late paths of run 010 lost most of their time in
+# single-drive gates (xnor2_1, nand3_1) on long nets, so a buffer goes
+# in at each such driver, and the long net keeps its extracted load.
+set slow_stage_delay 0.45
+set slow_stage_load  0.030
+set late_path_count  400
+set least_gain       0.010
+
+proc buffer_slow_stages {} {
+    with_output_to_variable text {
+        report_checks -path_delay max -scene slow -group_path_count $::late_path_count -endpoint_path_count 1 \
+            -slack_max $::setup_margin -fields {cap slew} -digits 3
+    }
+    set buffered {}
+    set kept 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} \
+                  $line -> load slew delay inst pin master]} continue
+        if {$delay < $::slow_stage_delay || $load < $::slow_stage_load} continue
+        if {[string match *clk* $master] || [string match sg13g2_dlygate* $master]} continue
+        set db_inst [$::block findInst $inst]
+        if {$db_inst eq "NULL"} continue
+        set net [[$db_inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [dict exists $buffered [$net getName]]} continue
+        set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        set location [$db_inst getLocation]
+        set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
+        set y [expr {[lindex $location 1] / double([$::block getDbUnitsPerMicron])}]
+        set number [dict size $buffered]
+        set net_name [$net getName]
+        dict set buffered $net_name $master
+
+        # A buffer that does not gain at its driver is taken back.
+        set before [get_property [get_pins $inst/$pin] slack_max]
+        begin_trial
+        insert_buffer -buffer_cell $cell -net $net_name -buffer_name eco_buffer_$number \
+            -net_name eco_buffer_net_$number -location [list $x $y]
+        set after [get_property [get_pins $inst/$pin] slack_max]
+        if {$after < $before + $::least_gain} {
+            end_trial -undo
+            continue
+        }
+        end_trial -keep
+        incr kept
+    }
+    return $kept
+}
+
+# ---------------------------------------------------------------
+# One round of repair
+# ---------------------------------------------------------------
+proc repair_round {label setup hold} {
+    remove_fillers
+    set before [net_shapes]
+    set masters {}
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    set buffers 0
+    if {$setup < $::setup_margin} {
+        set buffers [buffer_slow_stages]
+    }
+    if {$hold < $::hold_margin} {
+        repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    }
+
+    # Only new and resized cells move in legalisation.
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    set after [net_shapes]
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $label put in $buffers buffers at slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
+
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $::eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+
+# ---------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------
+# A round that leaves the worst setup slack no better, or breaks hold,
+# is taken back with its wiring, and the repair ends there.
+proc worst_path {label} {
+    with_output_to_variable text {
+        report_checks -path_delay max -scene slow -group_path_count 1 -fields {cap slew} -digits 3
+    }
+    set worst {}
+    set least 1e9
+    foreach line [split $text \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
+        if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack \(} $line -> slack] && $slack < $least} {
+            set least $slack
+            set worst "$start to $end, slack $slack"
+        }
+    }
+    puts "eco: $label worst path $worst"
+}
+
+set figures [routed_timing routed]
+worst_path routed
+for {set round 1} {$round <= $rounds} {incr round} {
+    lassign $figures setup - hold_slow hold_fast
+    set hold [expr {min($hold_slow, $hold_fast)}]
+    if {$setup >= $setup_margin && $hold >= $hold_margin} break
+    begin_trial
+    repair_round round$round $setup $hold
+    set next [routed_timing round$round]
+    worst_path round$round
+    lassign $next next_setup - next_hold_slow next_hold_fast
+    set next_hold [expr {min($next_hold_slow, $next_hold_fast)}]
+    if {($setup < $setup_margin && $next_setup <= $setup) || ($next_hold < min($hold, $hold_margin))} {
+        end_trial -undo
+        puts "eco: round$round taken back"
+        break
+    }
+    end_trial -keep
+    set figures $next
+}
+lassign $figures setup - hold_slow hold_fast
+puts [format "eco: kept       setup wns %8.3f  hold wns %8.3f (slow) %8.3f (fast)" $setup $hold_slow $hold_fast]
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: wrote $::env(ECO_OUTPUT)"

@@ -7,6 +7,7 @@ SIGNOFF_OUT    := build/signoff
 
 include model/cases.mk
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all ci bench mutants function two-engines picture-routed signoff clean
 

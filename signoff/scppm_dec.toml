@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # scppm_dec.toml : sign-off configuration of scppm_dec
 # ---------------------------------------------------------------
-include  = "signoff/scppm_dec.limits.toml"
+include  = ["signoff/scppm_dec.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 # The layout has about 600,000 instances with fill, so every tool gets
 # twice its time.

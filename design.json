@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=back_to_back",
-      "+test=limit_change"
+      "+test=limit_change",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,8 +13,10 @@ module scppm_dec_tb;
   // Expectation sets
   // ---------------------------------------------------------------
 
-  localparam int CASE_A = 0;
-  localparam int CASE_F = 1;
+  localparam int CASE_A     = 0;
+  localparam int CASE_F     = 1;
+  localparam int CASE_N     = 2;
+  localparam int CASE_COUNT = 3;
 
   localparam int SET_A_FULL  = 0;
   localparam int SET_A_EARLY = 1;
@@ -25,7 +27,8 @@ module scppm_dec_tb;
   localparam int SET_A_LIM6  = 6;
   localparam int SET_F_LIM2  = 7;
   localparam int SET_F_LIM3  = 8;
-  localparam int SET_COUNT   = 9;
+  localparam int SET_N_EARLY = 9;
+  localparam int SET_COUNT   = 10;
 
   localparam int SET_WORDS   = 4 * WORDS_PER_CODEWORD;
   localparam int CASE_BEATS  = 4 * BEATS_PER_CODEWORD;
@@ -132,12 +135,12 @@ module scppm_dec_tb;
   realtime     ahb_period;
   longint      watchdog_cycles;
 
-  logic [95:0] slot_memory   [2 * CASE_BEATS];
+  logic [95:0] slot_memory   [CASE_COUNT * CASE_BEATS];
   logic [31:0] expect_memory [SET_COUNT * SET_WORDS];
   logic [31:0] scale_memory  [1];
-  logic [7:0]  case_scale    [2];
+  logic [7:0]  case_scale    [CASE_COUNT];
   bit          set_loaded    [SET_COUNT];
-  int          case_codewords [2];
+  int          case_codewords [CASE_COUNT];
 
   // registers as last written, with the defaults after a fabric reset
   logic [31:0] reg_ctrl;
@@ -162,6 +165,8 @@ module scppm_dec_tb;
   // last beat of every codeword queued since time 0, in output order
   longint      codeword_last_beat [$];
 
+  bit          core_clock_run;
+  bit          ahb_clock_run;
   bit          started;
   bit          irq_quiet;
   bit          core_checking;
@@ -191,6 +196,8 @@ module scppm_dec_tb;
     crc_fail_from       = 0;
     last_first_beat     = 0;
     sent_at_core_reset  = 0;
+    core_clock_run      = 1;
+    ahb_clock_run       = 1;
     started             = 0;
     irq_quiet           = 0;
     core_checking       = 0;
@@ -213,16 +220,37 @@ module scppm_dec_tb;
   // Clocks
   // ---------------------------------------------------------------
 
+  // A stopped clock stays low and starts again on its own grid.
   initial begin
     #1.0;
-    forever #(0.5 * core_period) core_clk = ~core_clk;
+    forever begin
+      #(0.5 * core_period);
+      if (core_clock_run || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   // The fabric clock starts off the core grid to keep the domains apart.
   initial begin
     #3.3;
-    forever #(0.5 * ahb_period) ahb_hclk = ~ahb_hclk;
+    forever begin
+      #(0.5 * ahb_period);
+      if (ahb_clock_run || ahb_hclk)
+        ahb_hclk = ~ahb_hclk;
+    end
   end
+
+  task automatic clocks_stop();
+    core_drive_point();
+    core_clock_run = 0;
+    ahb_clock_run  = 0;
+    #(ahb_period);
+  endtask
+
+  task automatic clocks_start();
+    core_clock_run = 1;
+    ahb_clock_run  = 1;
+  endtask
 
   task automatic core_drive_point();
     @(posedge core_clk);
@@ -285,12 +313,23 @@ module scppm_dec_tb;
       SET_A_LIM6:  return {"tests/cases/a.lim6", suffix, ".expect.hex"};
       SET_F_LIM2:  return {"tests/cases/f.lim2", suffix, ".expect.hex"};
       SET_F_LIM3:  return {"tests/cases/f.lim3", suffix, ".expect.hex"};
+      SET_N_EARLY: return {"tests/cases/n.early", suffix, ".expect.hex"};
       default:     return {"tests/cases/f.full", suffix, ".expect.hex"};
     endcase
   endfunction
 
   function automatic int set_case(input int set);
-    return (set inside {SET_F_FULL, SET_F_LIM2, SET_F_LIM3}) ? CASE_F : CASE_A;
+    if (set inside {SET_F_FULL, SET_F_LIM2, SET_F_LIM3})
+      return CASE_F;
+    return (set == SET_N_EARLY) ? CASE_N : CASE_A;
+  endfunction
+
+  function automatic string case_file(input int data_case, input string kind);
+    case (data_case)
+      CASE_A:  return {"tests/cases/a.", kind, ".hex"};
+      CASE_F:  return {"tests/cases/f.", kind, ".hex"};
+      default: return {"tests/cases/n.", kind, ".hex"};
+    endcase
   endfunction
 
   // The model decodes only the first codeword at SCALE 0.
@@ -311,19 +350,20 @@ module scppm_dec_tb;
 
     case_codewords[CASE_A] = 4;
     case_codewords[CASE_F] = 2;
+    case_codewords[CASE_N] = 1;
 
     // slot counts, with a sentinel that shows a short file
-    for (int i = 0; i < 2 * CASE_BEATS; i++)
+    for (int i = 0; i < CASE_COUNT * CASE_BEATS; i++)
       slot_memory[i] = '1;
-    for (int c = 0; c < 2; c++) begin
-      path = (c == CASE_A) ? "tests/cases/a.slots.hex" : "tests/cases/f.slots.hex";
+    for (int c = 0; c < CASE_COUNT; c++) begin
+      path = case_file(c, "slots");
       require_file(path);
       $readmemh(path, slot_memory, c * CASE_BEATS,
                 c * CASE_BEATS + case_codewords[c] * BEATS_PER_CODEWORD - 1);
       if (&slot_memory[c * CASE_BEATS + case_codewords[c] * BEATS_PER_CODEWORD - 1])
         bench_fail($sformatf("%s holds fewer than %0d beats", path, case_codewords[c] * BEATS_PER_CODEWORD));
 
-      path = (c == CASE_A) ? "tests/cases/a.scale.hex" : "tests/cases/f.scale.hex";
+      path = case_file(c, "scale");
       require_file(path);
       scale_memory[0] = '1;
       $readmemh(path, scale_memory);
@@ -368,6 +408,7 @@ module scppm_dec_tb;
     early = 0;
     case (set)
       SET_A_EARLY: early = 1;
+      SET_N_EARLY: early = 1;
       SET_A_LIM1:  limit = 1;
       SET_A_LIM6:  limit = 6;
       SET_F_LIM2:  limit = 2;
@@ -654,6 +695,11 @@ module scppm_dec_tb;
   task automatic core_reset_assert();
     core_drive_point();
     #(0.1 * core_period);
+    core_reset_enter();
+  endtask
+
+  // The core reset falls, and the bench drops what the core loses.
+  task automatic core_reset_enter();
     core_rst_n = 0;
     source.clear();
     sink.clear();
@@ -785,13 +831,19 @@ module scppm_dec_tb;
     return (engines == 2) ? 54000 : 27000;
   endfunction
 
+  // The noise codeword of case n follows the last early stop at once. It
+  // never converges, so its words after ten iterations change with any
+  // value that differs from the model in any iteration, also one left
+  // over from the abandoned inner half.
   task automatic run_early_stop();
-    watchdog_cycles = 4 * decode_bound() + 40000;
+    watchdog_cycles = 5 * decode_bound() + 40000;
     reg_write(REG_INT_ENABLE, 32'h1);
     configure_set(SET_A_EARLY);
     for (int n = 0; n < case_codewords[CASE_A]; n++)
       push_codeword(SET_A_EARLY, n);
-    wait_idle(4 * decode_bound() + 20000, "early stop");
+    configure_set(SET_N_EARLY);
+    push_codeword(SET_N_EARLY, 0);
+    wait_idle(5 * decode_bound() + 20000, "early stop");
     check_state("early stop");
   endtask
 
@@ -1455,6 +1507,96 @@ module scppm_dec_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run 11: test mode
+  // ---------------------------------------------------------------
+
+  // A tester changes core_rst_n only with both clocks stopped. Both
+  // resets fall and the core reset rises while the clocks stand, and a
+  // two-beat partial codeword waits at the port. With the fabric still
+  // in reset the core starts with the defaults, takes the beats and
+  // drops them as a framing error. Returns the core edges from the
+  // restart of the clocks to the acceptance of beat 1.
+  task automatic start_with_clocks_stopped(input logic mode, output longint cycles);
+    longint restart_edge;
+
+    clocks_stop();
+    ahb_hresetn = 0;
+    irq_quiet   = 1;
+    fabric_defaults();
+    core_reset_enter();
+    scan_mode = mode;
+    push_beats(CASE_A, 0, 0, 2, 1, 1);
+    framing_error();
+    #(2.0 * ahb_period);
+    core_rst_n = 1;
+    #(ahb_period);
+
+    restart_edge = source.edges;
+    clocks_start();
+    wait_beats(last_first_beat + 1, 400, "beats after a release with the clocks stopped");
+    cycles = source.accept_edge[last_first_beat - 1] - restart_edge;
+
+    ahb_drive_point();
+    ahb_hresetn = 1;
+    #1200.0;
+    reg_expect(REG_FRAMING_ERRORS, 32'h1, "FRAMING_ERRORS after a release with the clocks stopped");
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after a release with the clocks stopped");
+    framing_event = 0;
+    irq_quiet     = 0;
+  endtask
+
+  // Capture mode decodes as the functional mode does. In test mode the
+  // reset synchronizer is bypassed, so the core leaves reset at the
+  // release itself and takes beat 1 exactly two edges earlier than
+  // through the two synchronizer stages.
+  task automatic run_test_mode();
+    longint functional_cycles;
+    longint test_cycles;
+    longint release_edge;
+
+    watchdog_cycles = 60000;
+    start_with_clocks_stopped(1'b0, functional_cycles);
+    start_with_clocks_stopped(1'b1, test_cycles);
+    $display("beat 1 taken %0d edges after the restart in functional mode, %0d in test mode",
+             functional_cycles, test_cycles);
+    if (functional_cycles - test_cycles != 2)
+      bench_fail($sformatf("beat 1 taken %0d edges after the restart in functional mode and %0d in test mode",
+                           functional_cycles, test_cycles));
+
+    // A core reset with the clocks stopped while the second codeword is
+    // decoded. The next codeword waits at the port through the release
+    // and must be decoded with the register settings.
+    reg_write(REG_INT_ENABLE, 32'h7);
+    configure_set(SET_A_LIM1);
+    push_codeword(SET_A_LIM1, 0);
+    push_codeword(SET_A_LIM1, 1);
+    wait_beats(codeword_last_beat[codeword_last_beat.size() - 1], 20000, "test mode, reception");
+    core_cycles(1000);
+    if (sink.codewords - sent_at_core_reset != 1)
+      bench_fail("bench: the second codeword is not in decoding at the core reset");
+
+    #1200.0;
+    reg_write(REG_INT_STATUS, 32'h7);
+    irq_quiet = 1;
+    clocks_stop();
+    core_reset_enter();
+    push_codeword(SET_A_LIM1, 2);
+    #(2.0 * ahb_period);
+    core_rst_n = 1;
+    #(ahb_period);
+    release_edge = source.edges;
+    clocks_start();
+
+    wait_beats(last_first_beat, 200, "beat 1 after a core reset in test mode");
+    if (source.accept_edge[last_first_beat - 1] - release_edge > 140)
+      bench_fail("slot_ready rose more than 1 us after a core reset in test mode");
+    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after a core reset in test mode");
+    wait_idle(40000, "first codeword after a core reset in test mode");
+    irq_quiet = 0;
+    check_state("test mode");
+  endtask
+
+  // ---------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------
 
@@ -1500,7 +1642,7 @@ module scppm_dec_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
-                            "core_reset", "fabric_reset", "back_to_back", "limit_change"}))
+                            "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode"}))
       bench_fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1580,6 +1722,14 @@ module scppm_dec_tb;
     wait (started);
     if (test_name == "limit_change") begin
       run_limit_change();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       finish_run();
     end
   end

@@ -812,6 +812,9 @@ The die is 6.203 mm2 with an aspect ratio of 1.07, within the limits of
 and their first vias. The outline is computed in flow/config.mk from
 these figures and is fixed at RTL freeze.
 
+The block is one level of hierarchy in layout. Sign-off therefore times
+it flat, and no timing script across a hierarchy is needed.
+
 14.2 Macros and strips
 ----------------------
 

@@ -56,8 +56,9 @@ proc routed_timing {label} {
     corner_parasitics $::eco_dir/$label.spef
     set figures [list \
         [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-        [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
-    puts [format "eco: %-10s setup wns %8.3f tns %9.3f  hold wns %8.3f (slow) %8.3f (fast)" $label {*}$figures]
+        [worst_slack -min -scene slow] [worst_slack -min -scene fast] [llength [limit_nets]]]
+    puts [format "eco: %-10s setup wns %8.3f tns %9.3f  hold wns %8.3f (slow) %8.3f (fast)  nets over limits %d" \
+              $label {*}$figures]
     foreach spef [glob -nocomplain $::eco_dir/$label*.spef] {
         file delete $spef
     }
@@ -93,6 +94,8 @@ proc net_shapes {} {
 # one back here. The late paths of run 010 lost most of their time in
 # single-drive gates (xnor2_1, nand3_1) on long nets, so a buffer goes
 # in at each such driver, and the long net keeps its extracted load.
+# Register outputs are left alone: a buffer behind a lane register of
+# run 012 cost its own loop 0.17 ns once routed.
 set slow_stage_delay 0.45
 set slow_stage_load  0.030
 set late_path_count  400
@@ -109,7 +112,7 @@ proc buffer_slow_stages {} {
         if {![regexp {^\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} \
                   $line -> load slew delay inst pin master]} continue
         if {$delay < $::slow_stage_delay || $load < $::slow_stage_load} continue
-        if {[string match *clk* $master] || [string match sg13g2_dlygate* $master]} continue
+        if {[string match *clk* $master] || [string match sg13g2_dlygate* $master] || $pin in {Q Q_N}} continue
         set db_inst [$::block findInst $inst]
         if {$db_inst eq "NULL"} continue
         set net [[$db_inst findITerm $pin] getNet]
@@ -134,8 +137,53 @@ proc buffer_slow_stages {} {
         }
         end_trial -keep
         incr kept
+        puts [format "eco: buffer at %s/%s (%s), load %.3f pF, stage %.3f ns, gain %.3f ns" \
+                  $inst $pin $master $load $delay [expr {$after - $before}]]
     }
     return $kept
+}
+
+# ---------------------------------------------------------------
+# Drivers over their limits
+# ---------------------------------------------------------------
+# The repairs before this stage read nominal wires, so a net can pass
+# the capacitance or slew limit there and break it on the slow
+# corner's wires. Its driver gets a buffer of its own.
+proc limit_nets {} {
+    with_output_to_variable text {
+        report_check_types -max_capacitance -max_slew -violators
+    }
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} continue
+        set db_inst [$::block findInst $inst]
+        if {$db_inst eq "NULL"} continue
+        set net [[$db_inst findITerm $pin] getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc buffer_limit_nets {} {
+    set count 0
+    foreach net [limit_nets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        set location [$driver getLocation]
+        set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
+        set y [expr {[lindex $location 1] / double([$::block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_limit_$count \
+            -net_name eco_limit_net_$count -location [list $x $y]
+        incr count
+    }
+    return $count
 }
 
 # ---------------------------------------------------------------
@@ -149,9 +197,12 @@ proc repair_round {label setup hold} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    # Nets over their limits are mended in a round of their own, so that
+    # a round of late-path buffers that loses cannot take them back.
     global_route -start_incremental
+    set limits  [buffer_limit_nets]
     set buffers 0
-    if {$setup < $::setup_margin} {
+    if {$limits == 0 && $setup < $::setup_margin} {
         set buffers [buffer_slow_stages]
     }
     if {$hold < $::hold_margin} {
@@ -183,7 +234,7 @@ proc repair_round {label setup hold} {
         }
         incr touched
     }
-    puts "eco: $label put in $buffers buffers at slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
+    puts "eco: $label put in $limits buffers at limits and $buffers at slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
 
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
@@ -198,8 +249,9 @@ proc repair_round {label setup hold} {
 # ---------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------
-# A round that leaves the worst setup slack no better, or breaks hold,
-# is taken back with its wiring, and the repair ends there.
+# A round that gains neither setup slack nor nets within their limits,
+# or loses either, or breaks hold, is taken back with its wiring, and
+# the repair ends there.
 proc worst_path {label} {
     with_output_to_variable text {
         report_checks -path_delay max -scene slow -group_path_count 1 -fields {cap slew} -digits 3
@@ -220,16 +272,19 @@ proc worst_path {label} {
 set figures [routed_timing routed]
 worst_path routed
 for {set round 1} {$round <= $rounds} {incr round} {
-    lassign $figures setup - hold_slow hold_fast
+    lassign $figures setup - hold_slow hold_fast limits
     set hold [expr {min($hold_slow, $hold_fast)}]
-    if {$setup >= $setup_margin && $hold >= $hold_margin} break
+    if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} break
     begin_trial
     repair_round round$round $setup $hold
     set next [routed_timing round$round]
     worst_path round$round
-    lassign $next next_setup - next_hold_slow next_hold_fast
+    lassign $next next_setup - next_hold_slow next_hold_fast next_limits
     set next_hold [expr {min($next_hold_slow, $next_hold_fast)}]
-    if {($setup < $setup_margin && $next_setup <= $setup) || ($next_hold < min($hold, $hold_margin))} {
+    set gained [expr {$next_setup > min($setup, $setup_margin) + 0.001 || $next_limits < $limits}]
+    set lost   [expr {$next_setup < min($setup, $setup_margin) - 0.001 || $next_hold < min($hold, $hold_margin)
+                      || $next_limits > $limits}]
+    if {$lost || !$gained} {
         end_trial -undo
         puts "eco: round$round taken back"
         break
@@ -237,8 +292,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     end_trial -keep
     set figures $next
 }
-lassign $figures setup - hold_slow hold_fast
-puts [format "eco: kept       setup wns %8.3f  hold wns %8.3f (slow) %8.3f (fast)" $setup $hold_slow $hold_fast]
+lassign $figures setup - hold_slow hold_fast limits
+puts [format "eco: kept       setup wns %8.3f  hold wns %8.3f (slow) %8.3f (fast)  nets over limits %d" \
+          $setup $hold_slow $hold_fast $limits]
 
 write_db $::env(ECO_OUTPUT)
 puts "eco: wrote $::env(ECO_OUTPUT)"

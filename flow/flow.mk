@@ -177,9 +177,14 @@ flow-final: $(FLOW_RESULTS)/6_final.gds
 # ---------------------------------------------------------------
 # Routed timing, router DRC and the open list
 # ---------------------------------------------------------------
-# The route report also writes the final SPEF, nominal and for each
-# corner.
-$(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/route_report.tcl $(FLOW_REPO)/flow/parasitics.tcl
+# The final SPEF comes from OpenROAD's extraction, as sign-off's does,
+# and the route report writes a copy for each corner beside it.
+$(FINAL_SPEF): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/extract.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" ROUTED_DEF=$(FLOW_RESULTS)/6_final.def ROUTED_SPEF=$@ RCX_RULES=$(RCX_RULES) \
+	    openroad -no_splash -exit $(FLOW_REPO)/flow/extract.tcl > $(FLOW_BUILD)/final_extract.txt 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/final_extract.txt; false)
+
+$(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FINAL_SPEF) $(FLOW_REPO)/flow/route_report.tcl $(FLOW_REPO)/flow/parasitics.tcl
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc FINAL_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) ROUTE_REPORT=$@ \
 	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/route_report.tcl > $(FLOW_BUILD)/route_timing.txt 2>&1 \

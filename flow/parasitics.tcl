@@ -5,13 +5,12 @@
 # 1.12 (max RC) and the fast corner times 0.88 (min RC), as the C_UNIT
 # of its SPEF files shows. Timing on nominal wires read the routed lane
 # paths of run 010 0.39 ns better than sign-off, so every routed check
-# of the flow reads copies of one extraction with these units.
+# of the flow reads copies of one extraction with these units. The ECO
+# extracts with the router; the route report reads OpenROAD's SPEF.
 
 set corner_capacitance {slow 1.12 fast 0.88}
 
-proc corner_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+proc read_corner_parasitics {spef} {
     foreach {corner scale} $::corner_capacitance {
         set copy [file rootname $spef]_$corner.spef
         set in   [open $spef]
@@ -28,4 +27,10 @@ proc corner_parasitics {spef} {
         close $out
         read_spef -corner $corner $copy
     }
+}
+
+proc corner_parasitics {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_corner_parasitics $spef
 }

@@ -14,7 +14,7 @@ read_db  $::env(FINAL_ODB)
 read_sdc $::env(FINAL_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
-corner_parasitics $::env(FINAL_SPEF)
+read_corner_parasitics $::env(FINAL_SPEF)
 
 set block [ord::get_db_block]
 set figures {}

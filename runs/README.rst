@@ -34,11 +34,17 @@ macros in um2, without fill.
    009   009-signoff-slack        GDS               -0.194   -1.281    +0.100   8            0      4,293,731
    010   010-final-layout         GDS               +0.235   0.000     +0.101   7            0      4,302,283
    011   011-corner-wires-eco     ECO, outside      -0.045   -0.131    +0.083   none         none   none
+   012   012-eco-layout           GDS               -0.038   -0.075    +0.083   7            0      4,303,108
+   013   013-synthesis-margin     routed, stopped   -0.196   -1.041    +0.101   not kept     none   none
+   014   014-signoff-layout       GDS               +0.066   0.000     +0.088   7            0      4,302,941
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
 and its figures are in its record. From run 011 on, routed slack is read
 on the corners' wire loads that sign-off uses (capacitance times 1.12
 at the slow corner and 0.88 at the fast one), and run 011 tried the ECO
-stage on run 010's routed database outside the flow. Hold before the tree is shown as
+stage on run 010's routed database outside the flow. Runs 011 to 013
+read them through the router's extraction, and run 014 through
+OpenROAD's, as sign-off does. Run 013 is given on nominal wires, since
+it stopped after the router's repair. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.

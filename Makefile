@@ -37,12 +37,15 @@ picture-routed: $(FLOW_RESULTS)/6_final.gds
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar flow
+ci: function model-calendar flow flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ---------------------------------------------------------------
-signoff: flow
+# The flow runs the floorplan, early sign-off, route and equivalence
+# checks; the chain and reset checks and the hand-off views follow, and
+# then the whole sign-off.
+signoff: flow flow-chains flow-reset-sim views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:

@@ -48,3 +48,13 @@ read them through the router's extraction, and run 014 through
 OpenROAD's, as sign-off does. Run 013 is given on nominal wires, since
 it stopped after the router's repair. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.
+
+2. Simulation records
+=====================
+
+Two records cover simulations outside the layout runs.
+``sim-two-engines.rst`` gives the sustained workload of the two-engine
+variant, and ``sim-scan-reset.rst`` the chain-integrity simulation, the
+chain checks and the four-state reset simulation on the routed design.
+Run 014's layout is checked by ``make flow-chains flow-reset-sim``, and
+its record gives the result.

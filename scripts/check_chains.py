@@ -17,6 +17,7 @@ from collections import defaultdict
 
 CHAINS          = 16
 FANOUT_LIMIT    = 8
+CLOCK_DEPTH     = 256
 DOMAINS         = ("ahb_hclk", "core_clk")
 SYNC_FIRST      = "*/first_stage*"
 LOCKUP_CELL     = "sg13g2_dllrq_1"
@@ -282,17 +283,23 @@ class Checker:
         return found
 
     def clock_of(self, instance, pin):
+        """Input port that clocks pin through the clock tree, or None.
+        The tree's buffers, delay cells, inverters and clock gates are
+        followed, and a port seen through an odd count of inverters is
+        given with a leading '!'."""
         net = self.pin_net(instance, pin)
-        for _ in range(64):
+        inversions = 0
+        for _ in range(CLOCK_DEPTH):
             if net is None:
                 return None
             if self.netlist.ports.get(net) == "input":
-                return net
+                return ("!" if inversions % 2 else "") + net
             source = self.driver.get(net)
             if source is None:
                 return None
             kind = self.kind.get(self.cell(source[0]))
-            if kind == "buffer":
+            if kind in ("buffer", "inverter"):
+                inversions += kind == "inverter"
                 net = self.input_net(source[0])
             elif kind == "gate":
                 net = self.pin_net(source[0], "CLK")
@@ -424,8 +431,11 @@ def main():
         listed_lockups = {position: name for (lockup_chain, position), (name, _) in lockups.items() if lockup_chain == chain}
         if found_lockups != listed_lockups:
             relocked.append(f"chain {chain} has lockups at {sorted(found_lockups)}")
-        if any(checker.clock_of(name, "CLK") != clock for name, (_, clock) in zip(found, order.get(chain, []))):
-            reclocked.append(f"chain {chain}")
+        for name, (_, clock) in zip(found, order.get(chain, [])):
+            seen_clock = checker.clock_of(name, "CLK")
+            if seen_clock != clock:
+                reclocked.append(f"chain {chain}, first {name} clocked by {seen_clock}")
+                break
     report(not broken and len(traced) == CHAINS, f"netlist: {len(traced)} chains traced from scan_in to scan_out, of {CHAINS}"
            + (f" ({'; '.join(broken)})" if broken else ""))
     if traced:
@@ -433,7 +443,8 @@ def main():
         report(max(traced_lengths) - min(traced_lengths) <= 1, f"netlist: lengths {min(traced_lengths)} to {max(traced_lengths)}")
     report(bool(traced) and not reordered, "netlist: stage order as in the order file" + (f" ({'; '.join(reordered)})" if reordered else ""))
     report(bool(traced) and not relocked, "netlist: lockup latches where the order file puts them" + (f" ({'; '.join(relocked)})" if relocked else ""))
-    report(bool(traced) and not reclocked, "netlist: stage clocks as in the order file" + (f" (in {', '.join(reclocked)})" if reclocked else ""))
+    report(bool(traced) and not reclocked, "netlist: stage clocks as in the order file, through the clock tree"
+           + (f" ({'; '.join(reclocked[:3])}; {len(reclocked)} chains)" if reclocked else ""))
 
     # Lockup latches
     for (chain, position), (name, clock) in sorted(lockups.items()):

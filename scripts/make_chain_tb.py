@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# make_chain_tb.py : chain map and netlist faults for chain_tb
+# make_chain_tb.py : chain map and netlist copies for chain_tb
 # ---------------------------------------------------------------
 """Write the chain map that tests/scan/chain_tb.sv includes, with the
-clock gate models, or a copy of a netlist with two stages exchanged.
+clock gate models, a copy of a netlist without the cells that have no
+function, or a copy with two stages exchanged.
 
 Exits 2 on an input that is missing or unreadable.
 """
@@ -129,6 +130,38 @@ def set_pin(text, instance, pin, net):
     return text[:start] + statement + text[end:]
 
 
+def cells_without_output(models):
+    """Cells of the models that have no output, such as fill, decap and
+    antenna cells."""
+    try:
+        with open(models) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"{models}: {error.strerror}")
+    cells = set()
+    for found in re.finditer(r"(?s)\bmodule\s+(\w+)(.*?)\bendmodule\b", text):
+        if not re.search(r"\b(output|inout)\b", found.group(2)):
+            cells.add(found.group(1))
+    if not re.search(r"\bmodule\b", text):
+        raise InputError(f"{models}: no module")
+    return cells
+
+
+def strip_cells(netlist, models, output):
+    cells = cells_without_output(models)
+    try:
+        with open(netlist) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"{netlist}: {error.strerror}")
+    names = "|".join(map(re.escape, sorted(cells)))
+    pattern = re.compile(r"(?m)^[ \t]*(" + names + r")\s[^;]*;[ \t]*\n") if cells else None
+    removed = len(pattern.findall(text)) if pattern else 0
+    with open(output, "w") as handle:
+        handle.write(pattern.sub("", text) if pattern else text)
+    print(f"netlist: {removed} instances of {len(cells)} cells without output taken out")
+
+
 def swap_stages(chains, netlist, output, chain, position):
     """Exchange stages position and position + 1 of chain, keeping the
     chain's length, so that only a check of the order can see it."""
@@ -162,6 +195,10 @@ def main():
     map_command.add_argument("--chains", required=True, help="chain order written by the stitching")
     map_command.add_argument("--map", required=True, help="chain_map.svh to write")
     map_command.add_argument("--models", required=True, help="clock gate models to write")
+    strip_command = commands.add_parser("strip", help="netlist copy without cells that have no output")
+    strip_command.add_argument("--netlist", required=True)
+    strip_command.add_argument("--models", required=True, help="cell models written from Liberty")
+    strip_command.add_argument("--out", required=True)
     swap_command = commands.add_parser("swap", help="netlist copy with two stages exchanged")
     swap_command.add_argument("--chains", required=True)
     swap_command.add_argument("--netlist", required=True)
@@ -171,6 +208,9 @@ def main():
     args = parser.parse_args()
 
     try:
+        if args.command == "strip":
+            strip_cells(args.netlist, args.models, args.out)
+            return 0
         chains = read_chains(args.chains)
         if args.command == "map":
             write_map(chains, args.map)

@@ -1,18 +1,24 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------
-# run_reset_sim.sh : four-state reset simulation of the RTL
+# run_reset_sim.sh : four-state reset simulation, RTL or netlist
 # ---------------------------------------------------------------
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/reset}
 list=${RTL_FILES:-$root/rtl/files.f}
+netlist=${RESET_NETLIST:-}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+faulty_flop='\u_regs/u_ahb_regs/int_enable[0]$_DFFE_PN0P_ '
 mkdir -p "$build"
 
-# --broken runs a copy of input_packer.sv whose slot_ready register has
-# lost its reset value, which must fail.
+# RESET_NETLIST names a netlist to run in place of the RTL. --broken
+# runs a copy with one register that has lost its reset, which must
+# fail. In the RTL it is ready_q of input_packer.sv, and in a netlist
+# int_enable[0], whose RESET_B is tied high. The ready_q flop would not
+# serve there, since it is clocked through reset and loads a known 0 at
+# the first edge.
 broken=0
 [ "${1:-}" = "--broken" ] && broken=1
 cd "$root"
@@ -23,22 +29,38 @@ fail() {
   exit 1
 }
 
-[ -f "$list" ] || fail "no source list at $list"
-
 # ---------------------------------------------------------------
 # Sources
 # ---------------------------------------------------------------
-run=$build/intact
-sources=$(grep -v -E '^\s*(#|//|$)' "$list")
-if [ $broken -eq 1 ]; then
-  run=$build/broken
-  mkdir -p "$run"
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "no netlist at $netlist"
+  label="netlist $netlist"
+  run=$build/netlist
+  sources=$netlist
+else
+  [ -f "$list" ] || fail "no source list at $list"
+  label="RTL of $list"
+  run=$build/rtl
+  sources=$(grep -v -E '^\s*(#|//|$)' "$list")
+fi
+run=$run/$([ $broken -eq 1 ] && echo broken || echo intact)
+rm -rf "$run"
+mkdir -p "$run"
+
+if [ $broken -eq 1 ] && [ -n "$netlist" ]; then
+  grep -q -F "$faulty_flop" "$netlist" || fail "no flop $faulty_flop in $netlist"
+  sed "/$(printf '%s' "$faulty_flop" | sed 's|[][\\/$.*^]|\\&|g')/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" \
+    "$netlist" > "$run/netlist.v"
+  cmp -s "$netlist" "$run/netlist.v" && fail "no RESET_B of $faulty_flop found to tie"
+  sources=$run/netlist.v
+  label="$label, int_enable[0] without reset"
+elif [ $broken -eq 1 ]; then
   original=$(echo "$sources" | grep -E '(^|/)input_packer\.sv$') || fail "input_packer.sv is not in $list"
   sed '/^\s*ready_q\s*<=\s*1'"'"'b0;/d' "$original" > "$run/input_packer.sv"
   cmp -s "$original" "$run/input_packer.sv" && fail "no reset value of ready_q found to remove"
   sources=$(echo "$sources" | sed "s|^.*input_packer\.sv\$|$run/input_packer.sv|")
+  label="$label, ready_q without reset"
 fi
-mkdir -p "$run"
 
 {
   echo "$sources"
@@ -60,8 +82,8 @@ poppy sim -f "$run/files.f" --timescale 1ns/1ps --top reset_x_tb --seed 1 > "$lo
 status=$?
 grep -E ' ns: |^RESET' "$log"
 if [ $status -eq 0 ] && grep -q '^RESET PASS' "$log"; then
-  echo "pass  poppy, four states"
+  echo "pass  poppy, four states, $label"
   echo "reset_sim: 1 passed, 0 failed"
   exit 0
 fi
-fail "poppy, four states (see $log)"
+fail "poppy, four states, $label (see $log)"

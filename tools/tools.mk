@@ -56,3 +56,54 @@ $(EQCHECK_DIR)/passed: $(FLOW_RESULTS)/6_final.gds $(FLOW_NETLIST) $(TOOLS_DIR)/
 	cd $$(readlink -f $(FLOW_BUILD)) && eqcheck --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
 	    status=$$?; tail -15 eqcheck/eqcheck.out; echo "eqcheck: exit $$status"; test $$status -eq 0
 	touch $@
+
+# ---------------------------------------------------------------
+# Scan chains and reset
+# ---------------------------------------------------------------
+# The chain checks read the routed netlist, and the chain simulation a
+# netlist written from the routed database. The reset simulation runs
+# on the copy of the RTL that synthesis read and on the routed netlist.
+# Each of them runs once more on a faulty copy, which must fail. No
+# rule makes the routed netlist, database or chain order, so make stops
+# where one of them is missing.
+CHAIN_DIR        = $(FLOW_BUILD)/chains
+RESET_DIR        = $(FLOW_BUILD)/reset
+ROUTED_INPUTS    = $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.odb
+CHAIN_SIM        = CHAIN_FILE=$(SCAN_CHAINS) CHAIN_ODB=$(FLOW_RESULTS)/6_final.odb $(TOOLS_DIR)/run_chain_sim.sh
+CHAIN_SIM_FILES  = $(TOOLS_DIR)/run_chain_sim.sh $(FLOW_REPO)/scripts/make_chain_tb.py $(FLOW_REPO)/tests/scan/chain_tb.sv
+RESET_SIM        = BUILD_DIR=$(RESET_DIR) RTL_FILES=$(FLOW_BUILD)/synth/files.txt $(TOOLS_DIR)/run_reset_sim.sh
+
+.PHONY: flow-chains flow-reset-sim
+flow-chains: $(CHAIN_DIR)/checked $(CHAIN_DIR)/simulated $(CHAIN_DIR)/swap_failed
+
+$(CHAIN_DIR)/checked: $(ROUTED_INPUTS) $(SCAN_CHAINS) $(FLOW_REPO)/scripts/check_chains.py \
+                      $(FLOW_REPO)/tests/scan/chain_check_faults.py
+	rm -rf $(CHAIN_DIR)/faults
+	python3 $(FLOW_REPO)/scripts/check_chains.py --chains $(SCAN_CHAINS) --netlist $(FLOW_RESULTS)/6_final.v
+	python3 $(FLOW_REPO)/tests/scan/chain_check_faults.py --chains $(SCAN_CHAINS) --netlist $(FLOW_RESULTS)/6_final.v \
+	    --out $(CHAIN_DIR)/faults
+	touch $@
+
+$(CHAIN_DIR)/simulated: $(ROUTED_INPUTS) $(SCAN_CHAINS) $(CHAIN_SIM_FILES)
+	BUILD_DIR=$(CHAIN_DIR)/sim $(CHAIN_SIM)
+	touch $@
+
+# The script exits 1 on a missing input as well, so the swapped run
+# counts only where both simulators report one failed chain.
+$(CHAIN_DIR)/swap_failed: $(ROUTED_INPUTS) $(SCAN_CHAINS) $(CHAIN_SIM_FILES)
+	BUILD_DIR=$(CHAIN_DIR)/swap $(CHAIN_SIM) --swap; test $$? -eq 1
+	grep -q '^CHAIN FAIL: 1 of ' $(CHAIN_DIR)/swap/swapped/poppy.log
+	grep -q '^CHAIN FAIL: 1 of ' $(CHAIN_DIR)/swap/swapped/verilator.log
+	touch $@
+
+flow-reset-sim: $(RESET_DIR)/passed
+
+$(RESET_DIR)/passed: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/synth/files.txt \
+                     $(TOOLS_DIR)/run_reset_sim.sh $(FLOW_REPO)/tests/reset/reset_x_tb.sv
+	$(RESET_SIM)
+	RESET_NETLIST=$(FLOW_RESULTS)/6_final.v $(RESET_SIM)
+	$(RESET_SIM) --broken; test $$? -eq 1
+	grep -q '^RESET FAIL' $(RESET_DIR)/rtl/broken/poppy.log
+	RESET_NETLIST=$(FLOW_RESULTS)/6_final.v $(RESET_SIM) --broken; test $$? -eq 1
+	grep -q '^RESET FAIL' $(RESET_DIR)/netlist/broken/poppy.log
+	touch $@

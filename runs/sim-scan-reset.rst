@@ -156,8 +156,14 @@ with an error.
 
 Both targets were run with ``-j3`` in a separate build folder holding
 the copies, with the GDS and the source list marked old, and passed in
-7 min 15 s at a load of 21 to 30. They were not run in the flow's own
-build folder.
+7 min 15 s at a load of 21 to 30.
+
+On run 014's layout, ``make -j2 flow-chains flow-reset-sim`` in that
+run's build folder passed: 14 of 14 chain checks, the three faulty
+inputs failing as named, all 16 chains in both simulators (the four-state
+run took 28 s and the random-start run, build included, 590 s at a
+load near 15), one failed chain with two stages swapped, and the reset
+simulation on the RTL and the routed netlist with their faulty copies.
 
 6. What was not run
 ===================
@@ -167,5 +173,5 @@ checked at zero delay only, and its timing is left to the shift-mode
 timing of sign-off. The chain simulation ran on the netlist written
 from the database and not on ``6_final.v`` itself, which has the same
 cells. The reset bench reads outputs with the decoder idle, from one
-seed. Capture and pattern generation were not checked, and neither
-target is part of ``make flow`` or ``make ci``.
+seed. Capture and pattern generation were not checked. Both targets
+are part of ``make ci`` and ``make signoff``, but not of ``make flow``.

@@ -18,7 +18,7 @@ its behaviour at the ports in the interface description
 ``make views`` builds the hand-off views into ``build/flow/views/``,
 running the layout flow first where its results are missing or out of
 date. The views are given in the table below, with the sizes of the
-views built from the layout of run 010 (runs/010-final-layout.rst).
+views built from the layout of run 014 (runs/014-signoff-layout.rst).
 
 .. table:: Hand-off views
 
@@ -28,18 +28,19 @@ views built from the layout of run 010 (runs/010-final-layout.rst).
    scppm_dec.gds              layout with the cells and SRAMs merged         247 MB
    scppm_dec.lef              abstract with outline, pins and obstructions   119 kB
    scppm_dec.v                routed netlist, without fill or supply ports   43 MB
-   scppm_dec.spef             parasitics extracted with the kit's rules,     254 MB
+   scppm_dec.spef             parasitics extracted with the kit's rules,     194 MB
                               nominal capacitance
-   scppm_dec_func.sdc         constraints of the functional mode             129 kB
-   scppm_dec_capture.sdc      constraints of scan capture                    129 kB
-   scppm_dec_shift.sdc        constraints of scan shift                      127 kB
-   scppm_dec_slow.lib         timing model, 1.08 V and 125 C                 789 kB
-   scppm_dec_typ.lib          timing model, 1.20 V and 25 C                  798 kB
-   scppm_dec_fast.lib         timing model, 1.32 V and -40 C (SRAMs -55 C)   791 kB
+   scppm_dec_func.sdc         constraints of the functional mode             125 kB
+   scppm_dec_capture.sdc      constraints of scan capture                    125 kB
+   scppm_dec_shift.sdc        constraints of scan shift                      123 kB
+   scppm_dec_slow.lib         timing model, 1.08 V and 125 C                 797 kB
+   scppm_dec_typ.lib          timing model, 1.20 V and 25 C                  803 kB
+   scppm_dec_fast.lib         timing model, 1.32 V and -40 C (SRAMs -55 C)   798 kB
    ========================== ============================================== ==========
 
 From the routed layout of run 010, ``make -j 8 views`` took 55 s, the
-route report and its extraction included. The build ends with a check that
+route report and its extraction included. The SPEF comes from
+OpenROAD's extraction, which sign-off uses, since run 014. The build ends with a check that
 reads the abstract and each timing model back and compares them with
 the routed database. The abstract must have the die size and every
 port, and each model every signal port. The result is written to
@@ -159,8 +160,9 @@ table below.
                                                  1,134.39)
    ====== ============ ============ ============ ======================================
 
-These figures are the block's own drop from the TopMetal2 crossings
-down. The drop of the chip grid up to those crossings comes on top,
+The whole sign-off of run 014's layout, fed at the same points, read
+the same drops, 0.56 mV on VDD and 1.53 mV on VSS. These figures are
+the block's own drop from the TopMetal2 crossings down. The drop of the chip grid up to those crossings comes on top,
 and the chip's budget must allow for both.
 
 4. Clocks

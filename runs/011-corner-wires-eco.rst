@@ -93,4 +93,5 @@ took setup to -0.775 ns.
 The lane loops (``bwd_lane_q`` and ``fwd_lane_q``, 28 gates and about
 5 ns of logic) stay at -0.05 ns after the ECO on this layout; no buffer
 gains there. The scaled factors are read from sign-off's SPEF files and
-are not stated in its help. The ECO repairs only the functional mode.
+are stated only in a note of its parasitics check. The ECO repairs only
+the functional mode.

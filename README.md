@@ -13,67 +13,105 @@ the port and register behaviour is in
 
 ![scppm_dec routed, metal layers](doc/layout_routed.png)
 
-The picture shows the routed GDS (Metal1 to TopMetal1) of the flow run
-of commit f8c63f6, drawn by `make picture-routed`; the placed view is
+The picture shows the routed GDS (Metal1 to TopMetal1) of run 014,
+drawn by `make picture-routed`; the placed view is
 [doc/layout_placed.png](doc/layout_placed.png).
 
-The block is **not signed off**. It has been routed with no router
-violation and positive slack in the flow, but the sign-off command has
-not yet given SIGNOFF PASS; the open items are listed below and in
-[signoff/pending](signoff/pending).
+The whole sign-off of run 014's layout (commit 342a44a, all three modes
+at the slow, typical and fast corners) ended **SIGNOFF OPEN**: every
+check passed but the mutant score, which stays open in
+[signoff/pending](signoff/pending). The block is therefore **not signed
+off**. The report's lines are in
+[runs/014-signoff-layout.rst](runs/014-signoff-layout.rst), and its main
+figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets and results
 
-The table gives each target against the measured result and the run
-that measured it. Figures marked "flow" come from the layout flow's own
-timing with its extraction rules, not from the sign-off command.
+The table gives each target against the measured result and its
+source. "Sign-off" is the whole sign-off run on run 014's layout;
+"flow" is the layout flow of commit 342a44a (run 014), which read the
+same layout within 1 ps of sign-off's setup slack.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.692 ns, setup uncertainty 0.23 ns, 5% derate | WNS +0.008 ns, TNS 0 (flow) | runs/008-clean-checkout.rst |
-| Hold, fast corner | >= 0 with 0.05 ns uncertainty | WNS +0.101 ns (flow) | runs/008-clean-checkout.rst |
-| Placed WNS after placement repair | within 5% of the period (-0.385 ns) | +0.017 ns | runs/008-clean-checkout.rst |
+| Setup, every mode, slow corner | >= 0 at 7.692 ns, 0.23 ns uncertainty | +0.067 ns (capture and func) | sign-off |
+| Hold, every mode, fast corner | >= 0, 0.05 ns uncertainty | +0.088 ns | sign-off |
+| Slew, capacitance, fanout, port buffers | no violation | 28 of 28 items pass | sign-off |
+| Static IR drop, each rail | <= 3% | VDD 0.05%, VSS 0.13% | sign-off, fed at an assumed TopMetal2 grid (doc/integration.rst) |
+| DRC (kit deck, no waiver), LVS, antennas | clean | clean; the kit's extra rules and metal density not run | sign-off |
+| Router markers, opens, shorts | 0 | 0 | sign-off, scripts/check_route.py |
+| Clock-domain crossings | every crossing listed and checked | 9 of 9 items pass | sign-off |
+| Equivalence, final netlist to RTL | proved | proved (sign-off equiv and rtl, the flow's equivalence proof) | sign-off, flow |
 | Iteration | <= 2,600 cycles | 2,482 cycles | bench `test=workload` |
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
-| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized, 24,141 registers | runs/008-clean-checkout.rst |
-| Die area | <= 7 mm2 | 6.203 mm2 (2,576.16 x 2,407.86 um) | scripts/check_floorplan.py |
+| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized, 24,141 registers | flow (synthesis) |
+| Die area | <= 7 mm2 | 6.203 mm2 | scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
 | Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |
-| Scan chains | 16, lengths within one | 16 of 1,508 or 1,509, one lockup latch | flow/scan_stitch.tcl |
-| Router violations | 0 | 0, no unrouted net | scripts/check_route.py |
-| Equivalence of the final netlist with the RTL | proved | proved | tools/ equivalence target |
-| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.1% of branches | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 60% of 30 (open), control passes | sign-off mutant check |
-| Static IR drop | <= 3% a rail | not yet measured | open |
-| DRC and LVS (IHP decks) | clean | not yet run | open |
+| Scan chains | 16, lengths within one | 16 of 1,508 or 1,509, one lockup latch; all 16 pass the integrity simulation | scripts/check_chains.py, `make flow-chains` |
+| No control output unknown after reset | none | none, RTL and routed netlist | `make flow-reset-sim` |
+| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (open), 19 of 20 in control | sign-off |
 
-The figures in the first rows come from the layout flow's own timing
-with its extraction rules, not from the sign-off command. All rows but
-the two-engine note below come from the integration run of commit
-f8c63f6 on a clean checkout (runs/008-clean-checkout.rst), which took
-30 minutes on this machine.
+The bench figures come from the bench runs in sign-off and are the
+same as those of runs 008 to 014, since the RTL has not changed since
+commit 09ff73c. Two engines (the half-rate variant, simulated outside
+sign-off) give an iteration of 4,844 cycles, a latency of 48,591
+cycles and a codeword interval of 65,520 cycles
+([runs/sim-two-engines.rst](runs/sim-two-engines.rst)).
 
-Two engines (the half-rate variant, simulated outside sign-off) give
-an iteration of 4,844 cycles, a latency of 48,591 cycles and a codeword
-interval of 65,520 cycles.
+The block is one level of hierarchy in layout, so sign-off's timing of
+it is already flat, and the project has no timing script across a
+hierarchy.
+
+## RTL freeze
+
+The RTL is frozen at the content of `rtl/` in commit 09ff73c. After the
+freeze, a change of `rtl/` needs a reason from a report, a review or a
+failing test, recorded with the change. The RTL changes after the first
+full synthesis, each with its reason, are given below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 0aeaab7 | outer read data and LLR bank requests registered, outer recursions over two cycles | placed setup path of the first netlist, crossbar read data into the forward step sum (-2.21 ns) |
+| 01286f8 | configuration taken at the second word after a core reset, first two status words after a fabric reset only load the reference | failing bench runs core_reset and fabric_reset, second review (doc/design_review.rst, R10 to R14) |
+| 09ff73c | inner schedule decoded a cycle ahead, lane group terms registered | placed setup paths of the same netlist, schedule phase into the lane registers (-1.3 ns), port calendar (-1.9 ns), live metric into the lane step (-1.8 ns) |
+
+The last setup miss on the inner lane loops (-0.157 ns at sign-off on
+run 010's layout) was closed in layout, by timing on the corners' wire
+loads and a routed ECO stage (runs 011, 012 and 014), without an RTL
+change. Run 013 tried a synthesis margin for those loops and dropped it.
+
+The frozen outline, measured by `scripts/check_floorplan.py` in the
+flow of run 014, is given below.
+
+| Figure | Value |
+|---|---|
+| Die | 2,576.16 x 2,407.86 um, 6.203 mm2 |
+| Core | 2,560.80 x 2,392.74 um, 6.127 mm2, margins of 7.68 um (x) and 7.56 um (y) |
+| Aspect ratio | 1.07 |
+| Utilization at the floorplan | 66.0% (scan cells 2.542 mm2 and macros 1.503 mm2 over the core) |
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and review table; the
-bit-exact reference model and its cases; the full RTL at four engines;
-the ten-run bench, which passes in the sign-off command's bench check;
-the floorplan, power grid, slice placement, scan insertion and stitching,
-clock tree with the SRAM clocks 1 ns early, routing and GDS in the flow.
+Closed: the specification, interface description, review table and
+integration notes; the bit-exact reference model and its cases; the
+full RTL at four engines, frozen; the eleven-run bench; the floorplan,
+power grid, slice placement, scan insertion and stitching, clock tree
+with the SRAM clocks about 1 ns early, routing, the routed ECO stage
+and GDS; the hand-off views; and every sign-off check on run 014's
+layout but the mutant score.
 
-Open: the mutant score (60% against 85%); sign-off's own slack check on
-the routed design, which reads -0.193 ns of setup at the slow corner on
-16 endpoints of an inner lane loop and -1.49 ns of hold in shift mode on
-the crossing synchronizers' first stages, and one scan input without a
-port buffer; the whole sign-off run in every mode with its IR drop, DRC
-and LVS, which has not been run. Each measured miss is listed in
-[signoff/pending](signoff/pending). RTL freeze has not been declared.
+Open: the mutant score, 70% of 30 against 85%. The nine survivors are
+described in [signoff/pending](signoff/pending), each with the reason
+that no port shows it under legal stimulus. Not checked: the kit's
+extra DRC rules (left out by `[decks] extra_rules = false`, since they
+run on one core for over an hour at this size) and metal density, since
+the flow inserts no metal fill and leaves it to the chip. The SRAM clock pins reach a
+lead of 0.75 to 1.06 ns on the registers' mean arrival, but slot 5 only
+0.47 ns (runs/010-final-layout.rst); its read paths still meet timing.
 
 ## Building and testing
 
@@ -82,18 +120,29 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks,
-the reference model's port-calendar check, and the flow at full size
-from synthesis through detailed routing and GDS, with the floorplan,
-chain and routing checks, the early sign-off on the placed design and
-the equivalence of the final netlist with the RTL. `make signoff`
-rebuilds the block from a clean checkout and runs the whole sign-off.
+checks, the reference model's port-calendar check, and the flow at full
+size from synthesis through detailed routing, the routed ECO stage and
+GDS. With it run the floorplan check, the early sign-off on the placed
+design, the route check on OpenROAD's extraction at sign-off's corner
+wire loads (which fails on any router marker, unrouted net or negative
+slack that signoff/pending does not list), the equivalence proof of the
+final netlist, the scan chain checks and integrity simulation, and the
+four-state reset simulation. A clean checkout of commit 342a44a, before
+the chain and reset checks joined, took 41 minutes on this machine
+beside a sign-off run (runs/014-signoff-layout.rst).
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs
+the project's own checks and builds the hand-off views, and then runs
+the whole sign-off. `make views` builds the hand-off views (GDS, LEF,
+netlist, SPEF, an SDC for each mode and a timing model for each corner)
+described in [doc/integration.rst](doc/integration.rst).
 
 The project needs the installed `signoff` command (the project's
-sign-off, version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
-SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3 with NumPy, and the
-synthesis, layout, simulation and equivalence tools described in
-[tools/README.rst](tools/README.rst).
+sign-off, version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
+KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3 with
+NumPy, and the synthesis, layout, simulation and equivalence tools
+described in [tools/README.rst](tools/README.rst). No sign-off item is
+replaced by an own check.
 
 ## Repository
 
@@ -104,9 +153,9 @@ synthesis, layout, simulation and equivalence tools described in
 | model/ | reference model and case generator |
 | tests/ | generated cases, unit benches, scan and reset benches |
 | constraints/ | one SDC a mode |
-| flow/ | floorplan, grid, slice, scan, clock, routing and report scripts |
+| flow/ | floorplan, grid, slice, scan, clock, routing, ECO, view and report scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, review table, integration notes |
 | runs/ | run table and records |
 | tools/ | tool-specific scripts and notes |

@@ -45,7 +45,7 @@ same layout within 1 ps of sign-off's setup slack.
 | Iteration | <= 2,600 cycles | 2,482 cycles | bench `test=workload` |
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
-| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized, 24,141 registers | flow (synthesis) |
+| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
 | Die area | <= 7 mm2 | 6.203 mm2 | scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |

@@ -127,9 +127,10 @@ design, the route check on OpenROAD's extraction at sign-off's corner
 wire loads (which fails on any router marker, unrouted net or negative
 slack that signoff/pending does not list), the equivalence proof of the
 final netlist, the scan chain checks and integrity simulation, and the
-four-state reset simulation. A clean checkout of commit 342a44a, before
-the chain and reset checks joined, took 41 minutes on this machine
-beside a sign-off run (runs/014-signoff-layout.rst).
+four-state reset simulation. `.ci/run` on a fresh clone of commit
+1103de2 with an empty HOME passed in 44 minutes on this machine, and
+rebuilt run 014's layout with the same ECO rounds and route check
+(setup +0.066 ns, hold +0.088 ns).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 the project's own checks and builds the hand-off views, and then runs

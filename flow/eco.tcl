@@ -30,13 +30,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set rounds       $::env(ECO_ROUNDS)
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
+source $flow_dir/parasitics.tcl
+read_corner_libraries
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SCPPM_SDC)
@@ -50,8 +45,6 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------
-source $flow_dir/parasitics.tcl
-
 proc routed_timing {label} {
     corner_parasitics $::eco_dir/$label.spef
     set figures [list \
@@ -88,6 +81,16 @@ proc net_shapes {} {
 }
 
 # ---------------------------------------------------------------
+# Buffer at a driver
+# ---------------------------------------------------------------
+proc buffer_at_driver {driver net cell name net_name} {
+    set location [$driver getLocation]
+    set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
+    set y [expr {[lindex $location 1] / double([$::block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $cell -net $net -buffer_name $name -net_name $net_name -location [list $x $y]
+}
+
+# ---------------------------------------------------------------
 # Slow stages of late paths
 # ---------------------------------------------------------------
 # The timer's repair weighs its moves on estimated wires and took each
@@ -118,9 +121,6 @@ proc buffer_slow_stages {} {
         set net [[$db_inst findITerm $pin] getNet]
         if {$net eq "NULL" || [dict exists $buffered [$net getName]]} continue
         set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        set location [$db_inst getLocation]
-        set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
-        set y [expr {[lindex $location 1] / double([$::block getDbUnitsPerMicron])}]
         set number [dict size $buffered]
         set net_name [$net getName]
         dict set buffered $net_name $master
@@ -128,8 +128,7 @@ proc buffer_slow_stages {} {
         # A buffer that does not gain at its driver is taken back.
         set before [get_property [get_pins $inst/$pin] slack_max]
         begin_trial
-        insert_buffer -buffer_cell $cell -net $net_name -buffer_name eco_buffer_$number \
-            -net_name eco_buffer_net_$number -location [list $x $y]
+        buffer_at_driver $db_inst $net_name $cell eco_buffer_$number eco_buffer_net_$number
         set after [get_property [get_pins $inst/$pin] slack_max]
         if {$after < $before + $::least_gain} {
             end_trial -undo
@@ -176,11 +175,7 @@ proc buffer_limit_nets {} {
             }
         }
         if {$driver eq ""} continue
-        set location [$driver getLocation]
-        set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
-        set y [expr {[lindex $location 1] / double([$::block getDbUnitsPerMicron])}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_limit_$count \
-            -net_name eco_limit_net_$count -location [list $x $y]
+        buffer_at_driver $driver [$net getName] sg13g2_buf_8 eco_limit_$count eco_limit_net_$count
         incr count
     }
     return $count

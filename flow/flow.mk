@@ -186,7 +186,7 @@ $(FINAL_SPEF): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/extract.tcl
 
 $(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FINAL_SPEF) $(FLOW_REPO)/flow/route_report.tcl $(FLOW_REPO)/flow/parasitics.tcl
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc FINAL_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) ROUTE_REPORT=$@ \
+	    FINAL_SDC=$(FLOW_RESULTS)/6_final.sdc FINAL_SPEF=$(FINAL_SPEF) ROUTE_REPORT=$@ \
 	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/route_report.tcl > $(FLOW_BUILD)/route_timing.txt 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/route_timing.txt; false)
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# parasitics.tcl : extracted parasitics for each timing corner
+# parasitics.tcl : libraries and parasitics of the timing corners
 # ---------------------------------------------------------------
 # Sign-off times the slow corner with the extracted capacitance times
 # 1.12 (max RC) and the fast corner times 0.88 (min RC), as the C_UNIT
@@ -9,6 +9,16 @@
 # extracts with the router; the route report reads OpenROAD's SPEF.
 
 set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
 
 proc read_corner_parasitics {spef} {
     foreach {corner scale} $::corner_capacitance {

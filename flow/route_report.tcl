@@ -3,17 +3,11 @@
 # ---------------------------------------------------------------
 # Writes ROUTE_REPORT, one 'name value' line each, for the route check.
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+read_corner_libraries
 read_db  $::env(FINAL_ODB)
 read_sdc $::env(FINAL_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 read_corner_parasitics $::env(FINAL_SPEF)
 
 set block [ord::get_db_block]

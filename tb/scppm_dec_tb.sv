@@ -252,6 +252,16 @@ module scppm_dec_tb;
     ahb_clock_run  = 1;
   endtask
 
+  // The core reset rises with both clocks stopped, as a tester does it,
+  // and the clocks start again.
+  task automatic core_release_clocks_stopped(output longint restart_edge);
+    #(2.0 * ahb_period);
+    core_rst_n = 1;
+    #(ahb_period);
+    restart_edge = source.edges;
+    clocks_start();
+  endtask
+
   task automatic core_drive_point();
     @(posedge core_clk);
     #(0.25 * core_period);
@@ -1395,6 +1405,18 @@ module scppm_dec_tb;
     check_state("after the fabric reset");
   endtask
 
+  // The fabric reset ends. The dropped partial codeword shows as one
+  // framing error, with no interrupt raised.
+  task automatic fabric_release_after_framing(input string when);
+    ahb_drive_point();
+    ahb_hresetn = 1;
+    #1200.0;
+    reg_expect(REG_FRAMING_ERRORS, 32'h1, {"FRAMING_ERRORS ", when});
+    reg_expect(REG_INT_STATUS, 32'h0, {"INT_STATUS ", when});
+    framing_event = 0;
+    irq_quiet     = 0;
+  endtask
+
   // The core leaves its own reset while the fabric is in reset, starts
   // with the defaults and takes beat 1. The partial codeword is dropped
   // as a framing error, which the first status word after the fabric
@@ -1419,13 +1441,7 @@ module scppm_dec_tb;
     if (ahb_hresetn !== 1'b0)
       bench_fail("bench: fabric reset ended too early");
 
-    ahb_drive_point();
-    ahb_hresetn = 1;
-    #1200.0;
-    reg_expect(REG_FRAMING_ERRORS, 32'h1, "FRAMING_ERRORS after the fabric reset");
-    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after the fabric reset");
-    framing_event = 0;
-    irq_quiet     = 0;
+    fabric_release_after_framing("after the fabric reset");
   endtask
 
   task automatic run_fabric_reset();
@@ -1527,22 +1543,10 @@ module scppm_dec_tb;
     scan_mode = mode;
     push_beats(CASE_A, 0, 0, 2, 1, 1);
     framing_error();
-    #(2.0 * ahb_period);
-    core_rst_n = 1;
-    #(ahb_period);
-
-    restart_edge = source.edges;
-    clocks_start();
+    core_release_clocks_stopped(restart_edge);
     wait_beats(last_first_beat + 1, 400, "beats after a release with the clocks stopped");
     cycles = source.accept_edge[last_first_beat - 1] - restart_edge;
-
-    ahb_drive_point();
-    ahb_hresetn = 1;
-    #1200.0;
-    reg_expect(REG_FRAMING_ERRORS, 32'h1, "FRAMING_ERRORS after a release with the clocks stopped");
-    reg_expect(REG_INT_STATUS, 32'h0, "INT_STATUS after a release with the clocks stopped");
-    framing_event = 0;
-    irq_quiet     = 0;
+    fabric_release_after_framing("after a release with the clocks stopped");
   endtask
 
   // Capture mode decodes as the functional mode does. In test mode the
@@ -1581,11 +1585,7 @@ module scppm_dec_tb;
     clocks_stop();
     core_reset_enter();
     push_codeword(SET_A_LIM1, 2);
-    #(2.0 * ahb_period);
-    core_rst_n = 1;
-    #(ahb_period);
-    release_edge = source.edges;
-    clocks_start();
+    core_release_clocks_stopped(release_edge);
 
     wait_beats(last_first_beat, 200, "beat 1 after a core reset in test mode");
     if (source.accept_edge[last_first_beat - 1] - release_edge > 140)

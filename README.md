@@ -128,7 +128,7 @@ wire loads (which fails on any router marker, unrouted net or negative
 slack that signoff/pending does not list), the equivalence proof of the
 final netlist, the scan chain checks and integrity simulation, and the
 four-state reset simulation. `.ci/run` on a fresh clone of commit
-1103de2 with an empty HOME passed in 44 minutes on this machine, and
+f7a50f1 with an empty HOME passed in 41 minutes on this machine, and
 rebuilt run 014's layout with the same ECO rounds and route check
 (setup +0.066 ns, hold +0.088 ns).
 

@@ -807,10 +807,13 @@ as scan flops, so the cells take 2,542,296 um2. The ten macros take
    core height = area / width, 3.78 um row grid       = 2,392.74 um
    die         = core + 2 x (7.68, 7.56) um margin    = 2,576.16 x 2,407.86 um
 
-The die is 6.203 mm2 with an aspect ratio of 1.07, within the limits of
-7 mm2 and 1.3:1. The core margin is two rows, enough for the pin shapes
-and their first vias. The outline is computed in flow/config.mk from
-these figures and is fixed at RTL freeze.
+The die is 6.203 mm2 with an aspect ratio of 1.07, within the
+requirements' bounds of 7 mm2 and 1.3:1. The core margin is two rows,
+enough for the pin shapes and their first vias. The outline is computed
+in flow/config.mk from these figures and is fixed at RTL freeze: the
+limits hold it as the goal die_area_um2 <= 6,203,100 um2, so a later
+change of the die, the core margins or the macro arrangement is a new
+outline and needs a reason of its own.
 
 The block is one level of hierarchy in layout. Sign-off therefore times
 it flat, and no timing script across a hierarchy is needed.

@@ -60,11 +60,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Outline and throughput
+# Outline, fixed at RTL freeze: 2,576.16 x 2,407.86 um die at 66%
+# utilization, aspect 1.07, within the 7 mm2 bound
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6203100
 
+# Throughput
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 2600

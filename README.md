@@ -46,7 +46,7 @@ same layout within 1 ps of sign-off's setup slack.
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
 | Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
-| Die area | <= 7 mm2 | 6.203 mm2 | scripts/check_floorplan.py |
+| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
 | Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |

@@ -4,6 +4,8 @@
 
 SIGNOFF_CONFIG := signoff/scppm_dec.toml
 SIGNOFF_OUT    := build/signoff
+# --record or --release for the whole sign-off, given on make's command line
+SIGNOFF_ARGS   ?=
 
 include model/cases.mk
 include flow/flow.mk
@@ -46,7 +48,7 @@ ci: function model-calendar flow flow-chains flow-reset-sim
 # checks; the chain and reset checks and the hand-off views follow, and
 # then the whole sign-off.
 signoff: flow flow-chains flow-reset-sim views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full
 
 clean:
 	rm -rf build/flow build/signoff

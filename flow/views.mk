@@ -16,7 +16,8 @@ FAST_SPEF       = $(basename $(FINAL_SPEF))_fast.spef
 
 VIEW_SDCS       = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/scppm_dec_$(mode).sdc)
 VIEW_MODELS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scppm_dec_$(corner).lib)
-VIEW_FILES      = $(addprefix $(VIEWS_DIR)/scppm_dec,.gds .v .spef .lef) $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scppm_dec_$(corner).spef)
+VIEW_FILES      = $(addprefix $(VIEWS_DIR)/scppm_dec,.gds .v .lef) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
 
 .PHONY: views power-sources
 
@@ -35,9 +36,19 @@ $(VIEWS_DIR)/scppm_dec.v: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-$(VIEWS_DIR)/scppm_dec.spef: $(ROUTE_REPORT)
+# One SPEF a corner: the nominal extraction at typ, and the copies with
+# sign-off's capacitance scale at slow and fast.
+$(VIEWS_DIR)/scppm_dec_typ.spef: $(ROUTE_REPORT)
 	mkdir -p $(dir $@)
 	cp $(FINAL_SPEF) $@
+
+$(VIEWS_DIR)/scppm_dec_slow.spef: $(ROUTE_REPORT)
+	mkdir -p $(dir $@)
+	cp $(SLOW_SPEF) $@
+
+$(VIEWS_DIR)/scppm_dec_fast.spef: $(ROUTE_REPORT)
+	mkdir -p $(dir $@)
+	cp $(FAST_SPEF) $@
 
 # ---------------------------------------------------------------
 # Abstract
@@ -92,7 +103,15 @@ $(VIEWS_WORK)/check.txt: $(VIEW_FILES)
 	$(VIEW_ENV) VIEW_TASK=check VIEW_LEF=$(VIEWS_DIR)/scppm_dec.lef VIEW_MODELS="$(VIEW_MODELS)" \
 	    $(LAYOUT) $(FLOW_REPO)/flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/check.log; false)
-	grep "^views:" $(VIEWS_WORK)/check.log | tee $@
+	grep "^views:" $(VIEWS_WORK)/check.log > $@.new
+	for corner in typ:1 slow:1.12 fast:0.88; do \
+	    file=$(VIEWS_DIR)/scppm_dec_$${corner%%:*}.spef; \
+	    head -20 $$file | grep -q '^\*DESIGN "scppm_dec"' || { echo "views: $$file names no scppm_dec"; exit 1; }; \
+	    head -20 $$file | grep -q "^\*C_UNIT $${corner#*:} PF" || { echo "views: $$file lacks C_UNIT $${corner#*:} PF"; exit 1; }; \
+	    echo "views: $$file scppm_dec, C_UNIT $${corner#*:} PF" >> $@.new; \
+	done
+	mv $@.new $@
+	cat $@
 
 # ---------------------------------------------------------------
 # Feed points for sign-off's IR drop

@@ -37,6 +37,7 @@ macros in um2, without fill.
    012   012-eco-layout           GDS               -0.038   -0.075    +0.083   7            0      4,303,108
    013   013-synthesis-margin     routed, stopped   -0.196   -1.041    +0.101   not kept     none   none
    014   014-signoff-layout       GDS               +0.066   0.000     +0.088   7            0      4,302,941
+   015   015-slot5-clock-lead     study of 014      +0.067   0.000     +0.088   none         none   none
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -46,7 +47,9 @@ at the slow corner and 0.88 at the fast one), and run 011 tried the ECO
 stage on run 010's routed database outside the flow. Runs 011 to 013
 read them through the router's extraction, and run 014 through
 OpenROAD's, as sign-off does. Run 013 is given on nominal wires, since
-it stopped after the router's repair. Hold before the tree is shown as
+it stopped after the router's repair. Run 015 built no layout: it
+traced the short clock lead of slot macro 5 in run 014's tree and gives
+sign-off's slack of run 014. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.
 
 2. Simulation records

@@ -6,115 +6,323 @@
 scppm_dec Integration Notes
 ======================================
 
-1. Views
+1. Block
 ========
 
 scppm_dec is one flat hard block on IHP SG13G2, placed in the chip as
-a single macro. Its function, ports and clocks are given in the
-specification (doc/spec.rst, sections 1 Design and 3 Interfaces), and
-its behaviour at the ports in the interface description
-(doc/interface.rst).
+a single macro. It holds ten SRAMs and about 132,000 cells, and is timed
+at 130 MHz on core_clk at the slow corner. Its function, ports and
+clocks are given in the specification (sections 1, Design, and 3,
+Interfaces), and its behaviour at the ports in the interface
+description.
+
+Release 1.0 hands over the layout of run 014 (commit 342a44a, record
+runs/014-signoff-layout.rst). Every figure in these notes names the run
+that made it. The whole sign-off of run 014 passed every check but the
+mutant score, which stays open, so the block is not signed off.
+
+2. Views
+========
+
+2.1 Files
+---------
 
 ``make views`` builds the hand-off views into ``build/flow/views/``,
 running the layout flow first where its results are missing or out of
-date. The views are given in the table below, with the sizes of the
-views built from the layout of run 014 (runs/014-signoff-layout.rst).
+date. Each view is also a make target of its own, by its path. The
+views are given in the table below, with how each is made and its size
+on run 014's layout.
 
 .. table:: Hand-off views
 
-   ========================== ============================================== ==========
-   File                       Content                                        Size
-   ========================== ============================================== ==========
-   scppm_dec.gds              layout with the cells and SRAMs merged         247 MB
-   scppm_dec.lef              abstract with outline, pins and obstructions   119 kB
-   scppm_dec.v                routed netlist, without fill or supply ports   43 MB
-   scppm_dec.spef             parasitics extracted with the kit's rules,     194 MB
-                              nominal capacitance
-   scppm_dec_func.sdc         constraints of the functional mode             125 kB
-   scppm_dec_capture.sdc      constraints of scan capture                    125 kB
-   scppm_dec_shift.sdc        constraints of scan shift                      123 kB
-   scppm_dec_slow.lib         timing model, 1.08 V and 125 C                 797 kB
-   scppm_dec_typ.lib          timing model, 1.20 V and 25 C                  803 kB
-   scppm_dec_fast.lib         timing model, 1.32 V and -40 C (SRAMs -55 C)   798 kB
-   ========================== ============================================== ==========
+   ======================= =============================================== ================================================ ==========
+   File                    Content                                         Made by                                          Size
+   ======================= =============================================== ================================================ ==========
+   scppm_dec.gds           layout, with the cells and SRAMs merged         copy of the flow's final GDS                     247 MB
+   scppm_dec.lef           abstract with outline, pins and obstructions    abstract writer on the final database            119 kB
+   scppm_dec.v             routed netlist, without fill or supply ports    copy of the flow's final netlist                 43 MB
+   scppm_dec_typ.spef      parasitics, nominal (``*C_UNIT 1 PF``)          extraction of the final DEF by the kit's rules   194 MB
+   scppm_dec_slow.spef     parasitics, ``*C_UNIT 1.12 PF``                 copy of the nominal SPEF with its unit scaled    194 MB
+   scppm_dec_fast.spef     parasitics, ``*C_UNIT 0.88 PF``                 copy of the nominal SPEF with its unit scaled    194 MB
+   scppm_dec_func.sdc      constraints of the functional mode              constraints written from the routed design       125 kB
+   scppm_dec_capture.sdc   constraints of scan capture                     constraints written from the routed design       125 kB
+   scppm_dec_shift.sdc     constraints of scan shift                       constraints written from the routed design       123 kB
+   scppm_dec_slow.lib      timing model, 1.08 V and 125 C                  model writer, slow libraries, slow SPEF          797 kB
+   scppm_dec_typ.lib       timing model, 1.20 V and 25 C                   model writer, typical libraries, nominal SPEF    803 kB
+   scppm_dec_fast.lib      timing model, 1.32 V and -40 C (SRAMs -55 C)    model writer, fast libraries, fast SPEF          798 kB
+   ======================= =============================================== ================================================ ==========
 
-From the routed layout of run 010, ``make -j 8 views`` took 55 s, the
-route report and its extraction included. The SPEF comes from
-OpenROAD's extraction, which sign-off uses, since run 014. The build ends with a check that
-reads the abstract and each timing model back and compares them with
-the routed database. The abstract must have the die size and every
-port, and each model every signal port. The result is written to
-``build/flow/views_work/check.txt``.
+The GDS, netlist and SPEFs are copies of flow outputs. The final step
+of the flow writes the GDS, the DEF and the netlist together, and the
+route check extracts the final DEF in OpenROAD with the kit's rules
+(``flow/extract.tcl``), as sign-off does. The abstract, constraints and
+models are written by ``flow/views.tcl`` from the final database, one
+session each.
 
-Sign-off times the slow corner with the extracted capacitance scaled
-by 1.12 and the fast corner with it scaled by 0.88. The flow's route
-report writes a copy of the SPEF for each of these corners with the
-scale in its ``*C_UNIT`` line, and the slow and fast views are made
-from those copies. Flat timing of the chip with the block's SPEF should
-apply the same scales.
+2.2 Parasitics
+--------------
+
+Sign-off times the slow corner with the extracted capacitance scaled by
+1.12 and the fast corner with it scaled by 0.88. The route report writes
+a copy of the nominal SPEF for each of these corners with the scale in
+its ``*C_UNIT`` line (``flow/parasitics.tcl``), and the route check and
+the views read these copies. The three SPEFs are otherwise the same
+file. Flat timing of the chip with the block's netlist should read
+scppm_dec_slow.spef at the slow corner and scppm_dec_fast.spef at the
+fast one, so that it applies sign-off's scales.
+
+2.3 Constraints
+---------------
 
 The constraint files are the mode constraints of the block resolved on
-the routed design at the slow corner. Port delays refer to the register
-clock pin nearest to the mean clock arrival (``-reference_pin``), as the
-port budgets of section 4.2 (Port budgets) of the specification count
-from that arrival. They therefore serve flat timing of the chip with the
-block's netlist and SPEF.
+the routed design at the slow corner and written out whole, so they no
+longer source the sign-off procedures. Port delays refer to the
+register clock pin nearest to the mean clock arrival
+(``-reference_pin``), as the port budgets of the specification
+(section 4.2, Port budgets) count from that arrival. They therefore
+serve flat timing of the chip with the block's netlist and SPEF.
+
+2.4 Timing models
+-----------------
 
 Each timing model is written in the functional mode, in a session that
 has only its own corner's libraries loaded, from the functional
-constraints without their ``set_driving_cell``. The arcs start at the
-ports, so the chip's own drivers and loads apply. The arcs carry no
-on-chip variation derate, so the chip's timing applies its own. The
-model writer leaves out path exceptions with ``-through`` or ``-to``,
-which in the functional mode are the delay bounds and hold exceptions
-between the two clocks and the bound on scan_out, so the models can be
-tighter than the block's own timing.
+constraints without their ``set_driving_cell``, since a driving cell on
+the clock port would be counted into every arc. The arcs start at the
+ports, so the chip's own drivers and loads apply.
 
-2. Outline and pins
+The models keep the rest of the functional constraints, with the
+block's on-chip variation derate (0.95 early, 1.05 late). A slow model
+written once without the derate, from run 014's layout, was compared
+arc by arc with the view. All 139 setup and 138 hold arcs, the minimum
+periods and the minimum pulse widths differed, and the 168
+clock-to-output arcs and the clock tree paths were the same. The
+derated arcs therefore must not be derated again in the chip's timing,
+while the clock-to-output arcs and the clock tree paths carry no
+derate. The core_clk minimum period of the slow model, 7.626 ns (7.273
+ns without the derate), is the functional period less the setup slack
+of run 014's sign-off (7.692 - 0.067 ns), so it includes the clock
+uncertainty of core_clk as well. The model writer leaves out path
+exceptions with ``-through`` or ``-to``, which in the functional mode
+are the delay bounds and hold exceptions between the two clocks and the
+bound on scan_out, so the models can be tighter than the block's own
+timing.
+
+2.5 Checks of the views
+-----------------------
+
+``make views`` ends with a read-back check in ``flow/views.mk`` and
+``flow/views.tcl``, whose lines go to
+``build/flow/views_work/check.txt``. It reads the abstract back and
+requires the die's size and every port of the routed database. It reads
+each timing model back alone and requires every signal port. It reads
+the first 20 lines of each SPEF and requires ``*DESIGN "scppm_dec"``
+and the corner's ``*C_UNIT``. Run 014's layout was rebuilt from a clean
+checkout of commit 54dbe6d, and its final DEF had the SHA-256 that
+sign-off recorded for run 014's DEF. ``make -j 2 views``, with the
+view rules of commit 3e91cf2, took 1 min 22 s on the rebuild's final
+database. Its check passed with the lines below (folder names
+shortened).
+
+.. code-block:: text
+
+   views: abstract 2576160 x 2407860 with 261 ports
+   views: scppm_dec_slow reads back with 259 signal ports
+   views: scppm_dec_fast reads back with 259 signal ports
+   views: scppm_dec_typ reads back with 259 signal ports
+   views: .../scppm_dec_typ.spef scppm_dec, C_UNIT 1 PF
+   views: .../scppm_dec_slow.spef scppm_dec, C_UNIT 1.12 PF
+   views: .../scppm_dec_fast.spef scppm_dec, C_UNIT 0.88 PF
+
+The three SPEFs differed only in their ``*C_UNIT`` line.
+
+What was checked on each view, by that check and elsewhere, is given in
+the table below. "Sign-off" is the whole sign-off of run 014, which
+read the same final GDS, DEF and netlist that the views copy.
+
+.. table:: Checks of the views
+
+   ================= ================================ =============================================== ==========================================
+   View              Read-back check                  Elsewhere on run 014                            Not checked
+   ================= ================================ =============================================== ==========================================
+   GDS               none                             sign-off DRC (590 rules, no marker) and LVS,    the kit's extra DRC rules, metal density,
+                                                      both holding the GDS to the database            the SRAMs' insides (kit black boxes)
+   LEF               die size, every port name        none                                            pin shapes and layers, obstructions
+   netlist           none                             equivalence proof to the RTL and chain check    the scan outputs in the proofs, which run
+                                                      on the same file, sign-off equivalence and      with scan_en and scan_mode at 0 (the chains
+                                                      gate simulation on the final design             have a check and simulation of their own)
+   SPEF              design name, C_UNIT scale        route check on the same files (setup +0.066     that every net of the netlist is in the
+                                                      ns, sign-off +0.067 ns)                         view
+   SDC               none                             sign-off's constraint checks, on the source     the written files
+                                                      constraints
+   Liberty           every signal port, per corner    none                                            the arcs' values against the flat timing
+   ================= ================================ =============================================== ==========================================
+
+A count of the nominal SPEF of the rebuild, made for these notes, found
+155,499 nets, as many as sign-off found loaded with parasitics in its
+own extraction of run 014.
+
+3. Layout scripts
+=================
+
+3.1 Rebuild
+-----------
+
+The floorplan, power grid, slice and clock scripts are handed over with
+the flow that runs them, and the routed database is rebuilt from them
+by make. Each stage target of ``flow/flow.mk`` is given in the table
+below with the scripts that it runs. The flow does not follow its hook
+scripts itself, so a change of a hook script, or of a flow setting that
+a stage reads, makes every stage from that one on again.
+
+.. table:: Stage targets
+
+   ================ ========================== ==============================================================
+   Target           Result                     Scripts run
+   ================ ========================== ==============================================================
+   make flow-place  placed database            ``floorplan.tcl``, ``pins.tcl``, ``scan_swap.tcl``,
+                                               ``slices.tcl``, ``pdn.tcl``, ``tracks.tcl``, ``fastroute.tcl``,
+                                               ``scan_stitch.tcl``, ``place_repair.tcl``
+   make flow-cts    clock tree, repaired       ``post_cts.tcl``, which sources ``sram_clock.tcl``
+   make flow-grt    global route               ``global_route.tcl``
+   make flow-route  detailed route, fill cells ``route_repair.tcl``
+   make flow-eco    routed ECO                 ``eco.tcl``, ``parasitics.tcl``
+   make flow-final  final database, DEF,       none of the project's
+                    netlist and GDS
+   make flow        all of the above           with the floorplan check, early sign-off, route check and
+                                               equivalence proof
+   ================ ========================== ==============================================================
+
+3.2 Scripts
+-----------
+
+The scripts of the floorplan, power grid, slices and clocks are given
+in the table below, with the flow setting that hooks each into its
+stage and the check that holds its result.
+
+.. table:: Floorplan, grid, slice and clock scripts
+
+   ======================= =================== =============================================== ===============================================
+   Script                  Hook                Work                                            Check
+   ======================= =================== =============================================== ===============================================
+   ``flow/config.mk``      none                outline from the cell and macro areas, layers,  floorplan check (aspect, die area, utilization,
+                                               settings by stage                               routing layers)
+   ``flow/floorplan.tcl``  POST_FLOORPLAN_TCL  macro rows and orientations, keep-outs, core    floorplan check (macro count and orientation,
+                                               margins                                         keep-outs), and the script stops on a core too
+                                                                                               small for its strips
+   ``flow/pins.tcl``       IO_CONSTRAINTS      ports on the west and east edges at the height  floorplan check (pin sides) and the pin table
+                                               of the LLR band, 2.52 um apart
+   ``flow/pdn.tcl``        PDN_TCL             Metal1 rails, TopMetal1 straps (the supply      sign-off grid and IR drop, and the floorplan
+                                               pins), Metal5 straps over the SRAMs             check (no supply on TopMetal2)
+   ``flow/slices.tcl``     POST_TAPCELL_TCL    engine registers fixed at sites beside the      floorplan check (slice registers), after
+                                               SRAM pins that feed them                        detailed placement
+   ``flow/post_cts.tcl``   POST_CTS_TCL        constraints on the built tree, repair, shift    sign-off timing and clock checks
+                                               mode hold
+   ``flow/sram_clock.tcl`` sourced by          SRAM clock pins driven SRAM_CLOCK_LEAD (1.0     none, but the script prints the lead of each
+                           post_cts.tcl        ns) ahead of the registers' mean arrival        pin in the tree log
+   ======================= =================== =============================================== ===============================================
+
+The floorplan check, ``scripts/check_floorplan.py``, runs in ``make
+flow-check``, which ``make flow`` and continuous integration include.
+It reads the placed DEF, written from the database after detailed
+placement, together with ``flow/config.mk``, ``flow/floorplan.tcl``,
+the slice list and the LEF files. The outline, macros, keep-outs, pins
+and slice registers are therefore all checked on the detail-placed
+design. On run 014's placed design it passed 11 of 11 items, given in
+the table below.
+
+.. table:: Floorplan check of run 014
+
+   ======================= ==========================================================
+   Item                    Result
+   ======================= ==========================================================
+   aspect                  1.070 (at most 1.3)
+   die area                6.203 mm2
+   floorplan utilization   66.0% (scan cells 2.542 mm2 and macros 1.503 mm2 over
+                           the core of 6.127 mm2)
+   placed utilization      68.3% (cells 2.681 mm2 with the placement's buffers)
+   macros                  6 slot and 4 LLR, all placed, never rotated, rows and pin
+                           edges as planned
+   keep-outs               no cell within 20 um of a pin edge or 10 um of another edge
+   pin sides               259 pins on their edges
+   routing layers          signal Metal2 to TopMetal1, supply Metal1 to Metal5 and
+                           TopMetal1
+   slice registers         1,680 listed, largest move 0.00 um (at most one row,
+                           3.78 um)
+   ======================= ==========================================================
+
+3.3 Slice registers
+-------------------
+
+``flow/slices.tcl`` finds each engine's branch-metric, state-metric and
+LLR lane registers by name under ``g_engine[e].u_engine/u_inner/``,
+traces each one's fan-in (for lanes also its fan-out) to the SRAM pins
+within six register stages, and fixes it at a free site in the rows
+beside the pin edge of the macro with the most pins in its cone, in bit
+columns over the span of those pins. The list of registers and sites is
+written to ``build/flow/slices.txt``. The groups are given in the table
+below, with the registers of run 014's list.
+
+.. table:: Slice register groups
+
+   ================ ============ ====================== ==========
+   Registers        SRAM         Registers an engine    In all
+   ================ ============ ====================== ==========
+   fwd_branch_q     slot store   80                     320
+   bwd_branch_q     slot store   80                     320
+   fwd_metric_q     slot store   20                     80
+   bwd_metric_q     slot store   20                     80
+   fwd_lane_q       LLR bank     110                    440
+   bwd_lane_q       LLR bank     110                    440
+   all                           420                    1,680
+   ================ ============ ====================== ==========
+
+The registers are fixed once placed, so the repairs after the tree and
+the routed ECO do not move them. No flow check reads the slice list
+against the final layout, but a comparison made for these notes found
+all 1,680 registers at their sites in run 014's final DEF.
+
+4. Outline and pins
 ===================
 
-The die is 2,576.16 x 2,407.86 um with its origin at the lower left
-corner, and the core spans (7.68, 7.56) to (2,568.48, 2,400.30) um. The
-supply feed points of section 3 assume that the block is placed
-unrotated. The abstract obstructs Metal1 to
-TopMetal1 over the whole die, so the chip routes over the block on
-TopMetal2 only.
+4.1 Outline
+-----------
 
-Every signal pin is a 0.72 x 0.20 um shape on Metal3 at the die edge.
-The pins are given in the table below, with the extent of their centres
-along the edge.
+The die of run 014 is 2,576.16 x 2,407.86 um with its origin at the
+lower left corner, and the core spans (7.68, 7.56) to (2,568.48,
+2,400.30) um. The supply feed points of section 5 assume that the block
+is placed unrotated. The abstract obstructs Metal1 to TopMetal1 over
+the whole die, so the chip routes over the block on TopMetal2 only.
 
-.. table:: Pin edges
+4.2 Pins
+--------
 
-   ====== ======== ====== ===================== ===================================================
-   Edge   Layer    Pins   Centres (y, um)       Ports
-   ====== ======== ====== ===================== ===================================================
-   west   Metal3   119    1,057.14 to 1,354.50  core_clk, core_rst_n, slot_*, scan_in, scan_en,
-                                                scan_mode
-   east   Metal3   140    1,030.68 to 1,380.96  ahb_*, dec_*, scan_out
-   ====== ======== ====== ===================== ===================================================
+The pin table below is generated by ``scripts/pin_table.py`` from the
+final DEF (``make pin-table``), here that of run 014. The script stops
+with a message, and leaves the table as it was, on a DEF without pins,
+a signal pin off the die edge, a pin without a known direction or a pin
+reaching outside the die.
 
-3. Supply
-=========
+.. include:: pin_table.rst
 
-3.1 Supply pins
+5. Supply and power
+===================
+
+5.1 Supply pins
 ---------------
 
-VDD and VSS are the block's only supplies. Each has 51 vertical
-TopMetal1 straps, 4 um wide at a pitch of 50.4 um, which are its supply
-pins. The VSS straps are centred at x = 20.28 + 50.4 n um and the VDD
-straps at x = 45.48 + 50.4 n um (n = 0 to 50). They run from y = 7.34
-to y = 2,400.52 um. The SRAMs are fed from these straps through Metal5
-straps over their Metal4 supply pins (specification section 14.3, Pins
-and power grid).
+VDD and VSS are the block's only supplies. Their pins are the 51
+TopMetal1 straps of each net given in section 4.2. The SRAMs are fed
+from these straps through Metal5 straps over their Metal4 supply pins
+(specification section 14.3, Pins and power grid).
 
-3.2 Chip grid
+5.2 Chip grid
 -------------
 
 TopMetal2 belongs to the chip grid, which must land on every TopMetal1
-strap of its net with a TopVia2 array at each crossing. The block's
-IR drop was judged with the horizontal TopMetal2 grid given in the
-table below, in the block's coordinates.
+strap of its net with a TopVia2 array at each crossing. The block's IR
+drop was judged with the horizontal TopMetal2 grid given in the table
+below, in the block's coordinates.
 
 .. table:: Assumed TopMetal2 chip grid
 
@@ -127,45 +335,82 @@ table below, in the block's coordinates.
 
 The VDD and VSS straps thus alternate every 100.8 um. Each crossing
 that lies fully inside the core is a feed point, on the centre line of
-the TopMetal1 strap. There are 612 feed points for each net, 51 straps
-by 12 rows, from y = 50.4 to 2,268.0 um for VDD and from y = 151.2 to
-2,368.8 um for VSS.
+the TopMetal1 strap. On run 014's straps there are 612 feed points for
+each net, 51 straps by 12 rows, from y = 50.4 to 2,268.0 um for VDD and
+from y = 151.2 to 2,368.8 um for VSS.
 
 ``scripts/power_sources.py`` reads the straps from the final DEF and
 writes the feed points into ``signoff/power_sources.toml``, which the
 sign-off configuration includes. The grid's pitch, width and offsets
 are constants at the top of the script. A chip grid that differs, or a
-block placed with another offset or orientation, needs new constants
-and a new run of ``make power-sources``.
+block placed with another offset or orientation, needs new constants,
+a new run of ``make power-sources`` and a new run of sign-off's power
+and IR checks.
 
-3.3 IR drop
+5.3 IR drop
 -----------
 
-The static IR drop of the block was measured by sign-off's power and
-IR checks alone (``--only power,ir``, 35 minutes) on the run 010
-layout, fed at the 612 points of each net in
-``signoff/power_sources.toml``. The power came from the
-testbench's workload in the functional mode at the typical corner
-(1.20 V, 25 C), 103.3 mW in all. The drop of each rail is given in the
-table below.
+The limit on static IR drop is 3% of the supply on each rail
+(``ir_drop_pct`` in ``signoff/scppm_dec.limits.toml``). It holds for
+the whole rail, from the chip's supply pads to the cells, so the
+drop in the chip grid and the drop in the block add. Sign-off measured
+the block's own drop, from the feed points of section 5.2 down to the
+cells, and judged it against the whole 3%. The chip's grid may take
+what remains, from the pads down to the TopVia2 landings on the block's
+straps.
 
-.. table:: Static IR drop, run 010 layout
+The split is given in the table below, for run 014's layout at the
+typical corner (1.20 V, so 3% is 36 mV) with the power of section 5.4.
 
-   ====== ============ ============ ============ ======================================
-   Net    Drop (%)     Drop (mV)    Limit (%)    Worst point (um)
-   ====== ============ ============ ============ ======================================
-   VDD    0.047        0.56         3            clkbuf_leaf_0_core_clk (1,224.24,
-                                                 1,205.31)
-   VSS    0.128        1.54         3            clkbuf_1_0_0_core_clk (506.64,
-                                                 1,134.39)
-   ====== ============ ============ ============ ======================================
+.. table:: IR drop by rail, run 014
 
-The whole sign-off of run 014's layout, fed at the same points, read
-the same drops, 0.56 mV on VDD and 1.53 mV on VSS. These figures are
-the block's own drop from the TopMetal2 crossings down. The drop of the chip grid up to those crossings comes on top,
-and the chip's budget must allow for both.
+   ====== ================== ================== ==============================================
+   Rail   Block, measured    Chip, at most      Block's worst point (um)
+   ====== ================== ================== ==============================================
+   VDD    0.047% (0.56 mV)   2.95% (35.4 mV)    clkbuf_leaf_0_core_clk (1,224.24, 1,205.31)
+   VSS    0.128% (1.53 mV)   2.87% (34.5 mV)    clkbuf_1_0_0_core_clk (506.64, 1,134.39)
+   ====== ================== ================== ==============================================
 
-4. Clocks
+The block's share holds only for feeds at every crossing of section
+5.2 and for this power. The analysis is static, with ideal supplies at
+the feed points, and has no package or decoupling model.
+
+5.4 Power
+---------
+
+The power of run 014 was measured by sign-off's power check on the
+routed netlist with the extracted parasitics, in the functional mode at
+the typical corner (1.20 V, 25 C). The sign-off configuration has no
+``[power]`` table, so the check took its defaults, which are the
+testbench run named workload, the first mode and the typical corner.
+The run ``test=workload`` sends four codewords of case a at the link
+rate (a beat every 32 or 33 core_clk cycles) and decodes each at ten
+iterations without early stop, then decodes one codeword alone at one
+iteration. core_clk ran at 7.692 ns and ahb_hclk at 20 ns. The power is
+the mean over the whole run, 1,254.9 us, with the activity of every pin
+(565,240 pins) annotated. The simulation has no cell delays, so glitch
+power is left out. The figures are given in the table below, with the
+total split once by kind and once by group of cells.
+
+.. table:: Power of run 014, workload run, func mode, typical corner
+
+   ============================= ============
+   Figure                        Value
+   ============================= ============
+   total                         103.3 mW
+   internal                      81.2 mW
+   switching                     22.0 mW
+   leakage                       0.04 mW
+   clock network                 19.0 mW
+   registers                     48.8 mW
+   combinational logic           12.8 mW
+   SRAMs                         22.6 mW
+   energy of the run             129.6 uJ
+   ============================= ============
+
+No power was measured at the slow or fast corner.
+
+6. Clocks
 =========
 
 core_clk runs at 130 MHz (7.692 ns) and ahb_hclk at 50 MHz (20 ns). The
@@ -175,26 +420,44 @@ tester pulses both clocks together at 40 ns. core_clk enters on the west
 edge at y = 1,105.02 um and ahb_hclk on the east edge at
 y = 1,159.20 um.
 
-The insertion delays from each clock port to its sinks are given in the
-table below, read from the timing models built from the run 010 layout,
-for a rising edge with a transition of 0.097 ns at the port.
+The mean clock arrival at the registers, from which the port budgets
+count, is given in the table below for each corner, as sign-off
+measured it on run 014 with propagated clocks in the functional mode.
 
-.. table:: Clock insertion delay (ns)
+.. table:: Mean clock arrival at the registers, run 014 (ns)
+
+   ======== ============== ==============
+   Corner   core_clk       ahb_hclk
+   ======== ============== ==============
+   slow     2.414          0.503
+   typ      1.547          0.319
+   fast     1.050          0.217
+   ======== ============== ==============
+
+The insertion delays from each clock port to its sinks are given in the
+table below, read from the clock tree paths of the timing models of run
+014's layout (the rebuild of section 2.5) for a rising edge with a
+transition of 0.097 ns at the port. They carry no derate.
+
+.. table:: Clock insertion delay, run 014 (ns)
 
    ======== ============== ============== ============== ==============
    Corner   core_clk min   core_clk max   ahb_hclk min   ahb_hclk max
    ======== ============== ============== ============== ==============
-   slow     0.713          2.546          0.453          0.469
-   typ      0.454          1.619          0.294          0.312
-   fast     0.311          1.049          0.207          0.212
+   slow     0.731          2.555          0.463          0.481
+   typ      0.472          1.676          0.301          0.328
+   fast     0.327          1.124          0.212          0.230
    ======== ============== ============== ============== ==============
 
-The earliest core_clk sinks are the SRAM clock pins, which the block
-drives about 1 ns ahead of its registers (specification section 14.4,
-Clocks). The chip's clock tree must allow for the latest arrival when it
-balances the block against its own registers.
+The block drives its fourteen SRAM clock pins ahead of its registers
+(specification section 14.4, Clocks), and the earliest core_clk sink is
+the clock pin of slot macro S3. After the tree of run 014, on placement
+parasitics at the slow corner, the clock step put the SRAM clock pins
+0.74 to 1.06 ns ahead of the registers' mean arrival, and that of S5
+0.47 ns ahead. The chip's clock tree must allow for the latest arrival
+when it balances the block against its own registers.
 
-5. Resets
+7. Resets
 =========
 
 core_rst_n is asserted asynchronously and released through a two-stage
@@ -206,24 +469,28 @@ through shift and capture.
 
 ahb_hresetn is used directly as the asynchronous reset of the fabric
 domain. The chip's reset controller must release it synchronously to
-ahb_hclk, within the AHB input budget of section 4.2 (Port budgets) of
-the specification. A transfer in the first cycle after the release is
+ahb_hclk, within the AHB input budget of the specification (section
+4.2, Port budgets). A transfer in the first cycle after the release is
 served.
 
 Each of the two resets must stay asserted for at least two ahb_hclk
 cycles (specification section 4.4, Crossings).
 
-6. Test
+8. Test
 =======
 
+8.1 Scan
+--------
+
 The block has 16 scan chains, from scan_in[15:0] to scan_out[15:0]. The
-modes are given in section 4.1 (Modes) of the specification. scan_mode
-is static in every mode and selects the test paths, and scan_en selects
-shift. In the run 010 layout the chains hold 1,508 or 1,509 registers
-each, 24,141 in all, in the order written to
-``build/flow/scan_chains.txt``. Chain 3 passes from ahb_hclk registers
-to core_clk registers through a lockup latch (scan_lockup_3) before its
-position 260, which is transparent while ahb_hclk is low.
+modes are given in the specification (section 4.1, Modes). scan_mode is
+static in every mode and selects the test paths, and scan_en selects
+shift. In run 014 the chains hold 24,141 registers, 1,508 in chains 0,
+2 and 4 and 1,509 in each of the others, in the order written to
+``build/flow/scan_chains.txt``. Chain 3 passes from its first 260
+registers, on ahb_hclk, to core_clk registers through a lockup latch
+(scan_lockup_3) before its position 260, which is transparent while
+ahb_hclk is low.
 
 In shift mode both clocks run at 40 ns, and scan_in, scan_out and
 scan_en have input and output budgets of 10 ns against core_clk
@@ -231,10 +498,63 @@ scan_en have input and output budgets of 10 ns against core_clk
 functional clocks with scan_en low and scan_mode high. The clock gates
 take scan_en as their test enable.
 
-7. SRAM test
-============
+8.2 SRAMs
+---------
 
 The ten SRAMs have their BIST ports tied inactive inside the block, and
 their A_DLY and B_DLY pins tied to 1 (specification section 15, Test).
 The block has no memory test port, so the chip's memory BIST cannot
-reach the SRAMs.
+reach the SRAMs, and the scan chains reach only the registers around
+them.
+No memory test of the arrays was run or can be run through the block's
+test ports. A test of the arrays is left to the chip, for example by
+decoding known codewords through the slot and decoded streams.
+
+9. Checks not run
+=================
+
+The checks that were not run on run 014, and what they leave to the
+chip, are given in the table below.
+
+.. table:: Checks not run
+
+   ========================= ==================================================== ==========================================
+   Check                     Reason                                               Left to the chip
+   ========================= ==================================================== ==========================================
+   metal density and fill    the flow inserts no metal fill, and sign-off runs    metal fill in the block's area and the
+                             the kit's density rules only on request after fill   density check of the chip
+   the kit's extra DRC rules sign-off leaves them out at this size (see below)    the extra rules, if the run below is not
+                                                                                  clean
+   memory test               the SRAMs' BIST ports are tied inactive, and the     a test of the arrays (section 8.2)
+                             block has no memory test port
+   glitch power              the power check's activity has no cell delays        a margin on the power of section 5.4
+   ========================= ==================================================== ==========================================
+
+The kit's density deck alone was run once on run 014's GDS, outside
+sign-off and continuous integration (38 minutes on two threads). As
+expected without fill, every layer but the gate poly missed its
+minimum density over the block, as the table below gives. The chip's
+fill must bring each layer within its bounds over the block's area.
+
+.. table:: Density of run 014's layout without fill
+
+   ========== ========== ==============
+   Layer      Density    Bounds
+   ========== ========== ==============
+   Activ      24.75%     35% to 55%
+   GatPoly    13.00%     15% or more
+   Metal1     22.33%     35% to 60%
+   Metal2     7.38%      35% to 60%
+   Metal3     12.19%     35% to 60%
+   Metal4     19.04%     35% to 60%
+   Metal5     13.80%     35% to 60%
+   TopMetal1  19.39%     25% to 70%
+   TopMetal2  0.00%      25% to 70%
+   ========== ========== ==============
+
+Sign-off runs the kit's main DRC rules, and leaves out its extra rules
+in a design of over 10,000 cells, as at a release, since they run on
+one core for over an hour at this size (``[decks] extra_rules = false``
+in ``signoff/scppm_dec.toml``). The extra rules were started once on
+run 014's GDS, outside continuous integration. The result of that run
+is not yet entered.

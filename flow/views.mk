@@ -19,7 +19,7 @@ VIEW_MODELS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scppm_dec_$(corn
 VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scppm_dec_$(corner).spef)
 VIEW_FILES      = $(addprefix $(VIEWS_DIR)/scppm_dec,.gds .v .lef) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS)
 
-.PHONY: views power-sources
+.PHONY: views power-sources pin-table
 
 views: $(VIEWS_WORK)/check.txt
 	ls -l $(VIEW_FILES)
@@ -118,3 +118,9 @@ $(VIEWS_WORK)/check.txt: $(VIEW_FILES)
 # ---------------------------------------------------------------
 power-sources: $(FLOW_RESULTS)/6_final.gds
 	cd $(FLOW_REPO) && python3 scripts/power_sources.py --def $(FLOW_RESULTS)/6_final.def --out signoff/power_sources.toml
+
+# ---------------------------------------------------------------
+# Pin table of the integration notes
+# ---------------------------------------------------------------
+pin-table: $(FLOW_RESULTS)/6_final.gds
+	cd $(FLOW_REPO) && python3 scripts/pin_table.py --def $(FLOW_RESULTS)/6_final.def --out doc/pin_table.rst

@@ -532,7 +532,7 @@ chip, are given in the table below.
 
 The kit's density deck alone was run once on run 014's GDS, outside
 sign-off and continuous integration (38 minutes on two threads). As
-expected without fill, every layer but the gate poly missed its
+expected without fill, every layer missed its
 minimum density over the block, as the table below gives. The chip's
 fill must bring each layer within its bounds over the block's area.
 

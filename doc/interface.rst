@@ -93,7 +93,9 @@ has dec_last high and holds the fields in the table below.
    ======== ============================================================
 
 dec_data and dec_last are held while dec_valid is high and dec_ready is
-low.
+low. While dec_valid is low, they keep the last word presented and its
+dec_last, and both are 0 from a core reset until the first word. The
+testbench checks this in every core_clk cycle of every run.
 
 3.2 Decoding
 ------------
@@ -135,7 +137,9 @@ ahb_hsel, ahb_htrans[1] and ahb_hready are high at a rising edge of
 ahb_hclk. Every access is treated as a 32-bit access at the word
 address ahb_haddr[11:2]. A read returns the register's value in its
 data phase, and a read right after a write to the same register returns
-the value written.
+the value written. Outside a read's data phase ahb_hrdata has no fixed
+value. It shows the register at the word address of the last transfer
+taken, read or write, and the ID register after a fabric reset.
 
 4.2 Register map
 ----------------

@@ -294,6 +294,36 @@ module scppm_dec_tb;
     end
   end
 
+  // dec_data and dec_last are zero from a core reset and keep the last
+  // word presented while dec_valid is low.
+  logic [31:0] kept_data;
+  logic        kept_last;
+
+  // A reset pulse can fall between two edges while the clocks are stopped
+  always @(negedge core_rst_n) begin
+    kept_data = '0;
+    kept_last = 1'b0;
+  end
+
+  initial begin
+    kept_data = '0;
+    kept_last = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      #(0.75 * core_period);
+      if (core_rst_n === 1'b0) begin
+        if (core_checking && (dec_data !== '0 || dec_last !== 1'b0))
+          bench_fail($sformatf("dec_data 0x%08h, dec_last %b during core reset", dec_data, dec_last));
+      end else if (dec_valid === 1'b1) begin
+        kept_data = dec_data;
+        kept_last = dec_last;
+      end else if (core_checking && (dec_data !== kept_data || dec_last !== kept_last)) begin
+        bench_fail($sformatf("dec_data 0x%08h, dec_last %b with dec_valid low, kept 0x%08h, %b",
+                             dec_data, dec_last, kept_data, kept_last));
+      end
+    end
+  end
+
   initial begin
     forever begin
       @(posedge ahb_hclk);

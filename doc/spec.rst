@@ -737,6 +737,13 @@ the bank, so each outer access reaches the bank one cycle later. The half ends o
 last window, with a drain of at most 40 cycles. With this timing a port
 A read and a port B write never meet on one word in the outer half.
 
+The forward metrics of a window wait in a window buffer of two register
+sets, and window W uses set W mod 2. Step k of the forward recursion is
+written at the edge that ends cycle 5 + 2k of slot W (step 17 at cycle
+1 of slot W+1), and the backward recursion reads it in cycles 36 - 2k
+and 37 - 2k of slot W+1. Each entry is therefore written at least one
+cycle before its read, and is not written again until slot W+2.
+
 12.3 Cycle budget
 -----------------
 

@@ -38,6 +38,7 @@ macros in um2, without fill.
    013   013-synthesis-margin     routed, stopped   -0.196   -1.041    +0.101   not kept     none   none
    014   014-signoff-layout       GDS               +0.066   0.000     +0.088   7            0      4,302,941
    015   015-slot5-clock-lead     study of 014      +0.067   0.000     +0.088   none         none   none
+   016   016-mutant-survivors     bench, mutants    none     none      none     none         none   none
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -49,7 +50,9 @@ read them through the router's extraction, and run 014 through
 OpenROAD's, as sign-off does. Run 013 is given on nominal wires, since
 it stopped after the router's repair. Run 015 built no layout: it
 traced the short clock lead of slot macro 5 in run 014's tree and gives
-sign-off's slack of run 014. Hold before the tree is shown as
+sign-off's slack of run 014. Run 016 changed only the bench and the
+documents: it traced each surviving mutant of the sign-off draw and
+gives the mutant score. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.
 
 2. Simulation records

@@ -39,6 +39,7 @@ macros in um2, without fill.
    014   014-signoff-layout       GDS               +0.066   0.000     +0.088   7            0      4,302,941
    015   015-slot5-clock-lead     study of 014      +0.067   0.000     +0.088   none         none   none
    016   016-mutant-survivors     bench, mutants    none     none      none     none         none   none
+   017   017-release-signoff      GDS, clean        +0.066   0.000     +0.088   7            0      4,302,941
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -52,7 +53,9 @@ it stopped after the router's repair. Run 015 built no layout: it
 traced the short clock lead of slot macro 5 in run 014's tree and gives
 sign-off's slack of run 014. Run 016 changed only the bench and the
 documents: it traced each surviving mutant of the sign-off draw and
-gives the mutant score. Hold before the tree is shown as
+gives the mutant score. Run 017 rebuilt run 014's layout exactly from a
+clean checkout of commit ca6ca08 with ``make signoff``, which ran the
+own checks, the views and the whole sign-off. It is the release run. Hold before the tree is shown as
 the placement left it, since it is repaired after the tree.
 
 2. Simulation records
@@ -63,4 +66,4 @@ Two records cover simulations outside the layout runs.
 variant, and ``sim-scan-reset.rst`` the chain-integrity simulation, the
 chain checks and the four-state reset simulation on the routed design.
 Run 014's layout is checked by ``make flow-chains flow-reset-sim``, and
-its record gives the result.
+its record gives the result, as does run 017's for its rebuild.

@@ -11,7 +11,7 @@ include model/cases.mk
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all ci bench mutants function two-engines picture-routed signoff clean
+.PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra clean
 
 all: flow
 
@@ -49,6 +49,15 @@ ci: function model-calendar flow flow-chains flow-reset-sim
 # then the whole sign-off.
 signoff: flow flow-chains flow-reset-sim views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full
+
+# The kit's extra DRC rules, which the whole sign-off leaves out at this
+# size, run once on the built layout from a copy of the configuration.
+drc-extra:
+	mkdir -p $(SIGNOFF_OUT)
+	sed -e 's/^extra_rules *= *false/extra_rules = true/' -e '/^design *=/i name = "scppm_dec"' \
+	    $(SIGNOFF_CONFIG) > $(SIGNOFF_OUT)/extra_rules.toml
+	grep -q '^extra_rules = true' $(SIGNOFF_OUT)/extra_rules.toml
+	signoff run $(SIGNOFF_OUT)/extra_rules.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
 
 clean:
 	rm -rf build/flow build/signoff

@@ -16,10 +16,14 @@ clocks are given in the specification (sections 1, Design, and 3,
 Interfaces), and its behaviour at the ports in the interface
 description.
 
-Release 1.0 hands over the layout of run 014 (commit 342a44a, record
-runs/014-signoff-layout.rst). Every figure in these notes names the run
-that made it. The whole sign-off of run 014 passed every check but the
-mutant score, which stays open, so the block is not signed off.
+Release 1.0 hands over the layout of run 017 (commit ca6ca08, record
+runs/017-release-signoff.rst), which rebuilt the layout of run 014 from
+a clean checkout with the same final DEF. Every figure in these notes
+names the run that made it. Figures named after run 014 were measured
+on that layout's files outside the release run, and hold unchanged for
+run 017's. The whole sign-off of run 017 passed every check but the
+mutant score, which stays open, so the block is released not signed
+off.
 
 2. Views
 ========
@@ -31,7 +35,7 @@ mutant score, which stays open, so the block is not signed off.
 running the layout flow first where its results are missing or out of
 date. Each view is also a make target of its own, by its path. The
 views are given in the table below, with how each is made and its size
-on run 014's layout.
+on run 017's layout.
 
 .. table:: Hand-off views
 
@@ -117,12 +121,11 @@ timing.
 requires the die's size and every port of the routed database. It reads
 each timing model back alone and requires every signal port. It reads
 the first 20 lines of each SPEF and requires ``*DESIGN "scppm_dec"``
-and the corner's ``*C_UNIT``. Run 014's layout was rebuilt from a clean
-checkout of commit 54dbe6d, and its final DEF had the SHA-256 that
-sign-off recorded for run 014's DEF. ``make -j 2 views``, with the
-view rules of commit 3e91cf2, took 1 min 22 s on the rebuild's final
-database. Its check passed with the lines below (folder names
-shortened).
+and the corner's ``*C_UNIT``. In run 017 the views were built by
+``make signoff`` from a clean checkout of commit ca6ca08, and the check
+passed with the lines below (folder names shortened). The views were
+the same, file for file, as those of an earlier clean rebuild of commit
+54dbe6d, whose ``make -j 2 views`` took 1 min 22 s.
 
 .. code-block:: text
 
@@ -137,13 +140,13 @@ shortened).
 The three SPEFs differed only in their ``*C_UNIT`` line.
 
 What was checked on each view, by that check and elsewhere, is given in
-the table below. "Sign-off" is the whole sign-off of run 014, which
+the table below. "Sign-off" is the whole sign-off of run 017, which
 read the same final GDS, DEF and netlist that the views copy.
 
 .. table:: Checks of the views
 
    ================= ================================ =============================================== ==========================================
-   View              Read-back check                  Elsewhere on run 014                            Not checked
+   View              Read-back check                  Elsewhere on run 017                            Not checked
    ================= ================================ =============================================== ==========================================
    GDS               none                             sign-off DRC (590 rules, no marker) and LVS,    the kit's extra DRC rules, metal density,
                                                       both holding the GDS to the database            the SRAMs' insides (kit black boxes)
@@ -158,9 +161,9 @@ read the same final GDS, DEF and netlist that the views copy.
    Liberty           every signal port, per corner    none                                            the arcs' values against the flat timing
    ================= ================================ =============================================== ==========================================
 
-A count of the nominal SPEF of the rebuild, made for these notes, found
-155,499 nets, as many as sign-off found loaded with parasitics in its
-own extraction of run 014.
+A count of the nominal SPEF of the earlier rebuild (section 2.5), made
+for these notes, found 155,499 nets, as many as sign-off found loaded
+with parasitics in its own extraction of run 017.
 
 3. Layout scripts
 =================
@@ -228,10 +231,10 @@ It reads the placed DEF, written from the database after detailed
 placement, together with ``flow/config.mk``, ``flow/floorplan.tcl``,
 the slice list and the LEF files. The outline, macros, keep-outs, pins
 and slice registers are therefore all checked on the detail-placed
-design. On run 014's placed design it passed 11 of 11 items, given in
+design. On run 017's placed design it passed 11 of 11 items, given in
 the table below.
 
-.. table:: Floorplan check of run 014
+.. table:: Floorplan check of run 017
 
    ======================= ==========================================================
    Item                    Result
@@ -261,7 +264,7 @@ within six register stages, and fixes it at a free site in the rows
 beside the pin edge of the macro with the most pins in its cone, in bit
 columns over the span of those pins. The list of registers and sites is
 written to ``build/flow/slices.txt``. The groups are given in the table
-below, with the registers of run 014's list.
+below, with the registers of run 017's list.
 
 .. table:: Slice register groups
 
@@ -280,7 +283,7 @@ below, with the registers of run 014's list.
 The registers are fixed once placed, so the repairs after the tree and
 the routed ECO do not move them. No flow check reads the slice list
 against the final layout, but a comparison made for these notes found
-all 1,680 registers at their sites in run 014's final DEF.
+all 1,680 registers at their sites in run 017's final DEF.
 
 4. Outline and pins
 ===================
@@ -288,7 +291,7 @@ all 1,680 registers at their sites in run 014's final DEF.
 4.1 Outline
 -----------
 
-The die of run 014 is 2,576.16 x 2,407.86 um with its origin at the
+The die of run 017 is 2,576.16 x 2,407.86 um with its origin at the
 lower left corner, and the core spans (7.68, 7.56) to (2,568.48,
 2,400.30) um. The supply feed points of section 5 assume that the block
 is placed unrotated. The abstract obstructs Metal1 to TopMetal1 over
@@ -298,7 +301,7 @@ the whole die, so the chip routes over the block on TopMetal2 only.
 --------
 
 The pin table below is generated by ``scripts/pin_table.py`` from the
-final DEF (``make pin-table``), here that of run 014. The script stops
+final DEF (``make pin-table``), here that of run 017. The script stops
 with a message, and leaves the table as it was, on a DEF without pins,
 a signal pin off the die edge, a pin without a known direction or a pin
 reaching outside the die.
@@ -335,7 +338,7 @@ below, in the block's coordinates.
 
 The VDD and VSS straps thus alternate every 100.8 um. Each crossing
 that lies fully inside the core is a feed point, on the centre line of
-the TopMetal1 strap. On run 014's straps there are 612 feed points for
+the TopMetal1 strap. On run 017's straps there are 612 feed points for
 each net, 51 straps by 12 rows, from y = 50.4 to 2,268.0 um for VDD and
 from y = 151.2 to 2,368.8 um for VSS.
 
@@ -359,10 +362,10 @@ cells, and judged it against the whole 3%. The chip's grid may take
 what remains, from the pads down to the TopVia2 landings on the block's
 straps.
 
-The split is given in the table below, for run 014's layout at the
+The split is given in the table below, for run 017's layout at the
 typical corner (1.20 V, so 3% is 36 mV) with the power of section 5.4.
 
-.. table:: IR drop by rail, run 014
+.. table:: IR drop by rail, run 017
 
    ====== ================== ================== ==============================================
    Rail   Block, measured    Chip, at most      Block's worst point (um)
@@ -378,7 +381,7 @@ the feed points, and has no package or decoupling model.
 5.4 Power
 ---------
 
-The power of run 014 was measured by sign-off's power check on the
+The power of run 017 was measured by sign-off's power check on the
 routed netlist with the extracted parasitics, in the functional mode at
 the typical corner (1.20 V, 25 C). The sign-off configuration has no
 ``[power]`` table, so the check took its defaults, which are the
@@ -392,7 +395,7 @@ the mean over the whole run, 1,254.9 us, with the activity of every pin
 power is left out. The figures are given in the table below, with the
 total split once by kind and once by group of cells.
 
-.. table:: Power of run 014, workload run, func mode, typical corner
+.. table:: Power of run 017, workload run, func mode, typical corner
 
    ============================= ============
    Figure                        Value
@@ -422,9 +425,9 @@ y = 1,159.20 um.
 
 The mean clock arrival at the registers, from which the port budgets
 count, is given in the table below for each corner, as sign-off
-measured it on run 014 with propagated clocks in the functional mode.
+measured it on run 017 with propagated clocks in the functional mode.
 
-.. table:: Mean clock arrival at the registers, run 014 (ns)
+.. table:: Mean clock arrival at the registers, run 017 (ns)
 
    ======== ============== ==============
    Corner   core_clk       ahb_hclk
@@ -436,10 +439,11 @@ measured it on run 014 with propagated clocks in the functional mode.
 
 The insertion delays from each clock port to its sinks are given in the
 table below, read from the clock tree paths of the timing models of run
-014's layout (the rebuild of section 2.5) for a rising edge with a
-transition of 0.097 ns at the port. They carry no derate.
+017, which equal those of the earlier rebuild of section 2.5 file for
+file, for a rising edge with a transition of 0.097 ns at the port. They
+carry no derate.
 
-.. table:: Clock insertion delay, run 014 (ns)
+.. table:: Clock insertion delay, run 017 (ns)
 
    ======== ============== ============== ============== ==============
    Corner   core_clk min   core_clk max   ahb_hclk min   ahb_hclk max
@@ -451,7 +455,7 @@ transition of 0.097 ns at the port. They carry no derate.
 
 The block drives its fourteen SRAM clock pins ahead of its registers
 (specification section 14.4, Clocks), and the earliest core_clk sink is
-the clock pin of slot macro S3. After the tree of run 014, on placement
+the clock pin of slot macro S3. After the tree of run 017, on placement
 parasitics at the slow corner, the clock step put the SRAM clock pins
 0.74 to 1.06 ns ahead of the registers' mean arrival, and that of S5
 0.47 ns ahead. The chip's clock tree must allow for the latest arrival
@@ -485,7 +489,7 @@ cycles (specification section 4.4, Crossings).
 The block has 16 scan chains, from scan_in[15:0] to scan_out[15:0]. The
 modes are given in the specification (section 4.1, Modes). scan_mode is
 static in every mode and selects the test paths, and scan_en selects
-shift. In run 014 the chains hold 24,141 registers, 1,508 in chains 0,
+shift. In run 017 the chains hold 24,141 registers, 1,508 in chains 0,
 2 and 4 and 1,509 in each of the others, in the order written to
 ``build/flow/scan_chains.txt``. Chain 3 passes from its first 260
 registers, on ahb_hclk, to core_clk registers through a lockup latch
@@ -513,7 +517,7 @@ decoding known codewords through the slot and decoded streams.
 9. Checks not run
 =================
 
-The checks that were not run on run 014, and what they leave to the
+The checks that were not run on run 017, and what they leave to the
 chip, are given in the table below.
 
 .. table:: Checks not run
@@ -555,6 +559,7 @@ fill must bring each layer within its bounds over the block's area.
 Sign-off runs the kit's main DRC rules, and leaves out its extra rules
 in a design of over 10,000 cells, as at a release, since they run on
 one core for over an hour at this size (``[decks] extra_rules = false``
-in ``signoff/scppm_dec.toml``). The extra rules were started once on
-run 014's GDS, outside continuous integration. The result of that run
-is not yet entered.
+in ``signoff/scppm_dec.toml``). ``make drc-extra`` runs them once on
+the built layout, through sign-off's DRC check with a copy of the
+configuration that turns them on. A run on run 017's layout was started
+outside continuous integration and had not finished at this commit.

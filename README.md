@@ -13,24 +13,27 @@ the port and register behaviour is in
 
 ![scppm_dec routed, metal layers](doc/layout_routed.png)
 
-The picture shows the routed GDS (Metal1 to TopMetal1) of run 014,
-drawn by `make picture-routed`; the placed view is
+The picture shows the routed GDS (Metal1 to TopMetal1) of run 017, the
+release run, drawn by `make picture-routed`; the placed view is
 [doc/layout_placed.png](doc/layout_placed.png).
 
-The whole sign-off of run 014's layout (commit 342a44a, all three modes
-at the slow, typical and fast corners) ended **SIGNOFF OPEN**: every
-check passed but the mutant score, which stays open in
+Run 017 rebuilt the block from a clean checkout of commit ca6ca08 with
+`make signoff SIGNOFF_ARGS=--record`: synthesis to GDS, the project's
+own checks, the hand-off views and the whole sign-off in all three
+modes at the slow, typical and fast corners. Its final DEF is the one
+that run 014 signed off, byte for byte. Sign-off ended **SIGNOFF
+OPEN**: every check passed but the mutant score, which stays open in
 [signoff/pending](signoff/pending). The block is therefore **not signed
 off**. The report's lines are in
-[runs/014-signoff-layout.rst](runs/014-signoff-layout.rst), and its main
-figures in [runs/signoff.csv](runs/signoff.csv).
+[runs/017-release-signoff.rst](runs/017-release-signoff.rst), and its
+main figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets and results
 
-The table gives each target against the measured result and its
-source. "Sign-off" is the whole sign-off run on run 014's layout;
-"flow" is the layout flow of commit 342a44a (run 014), which read the
-same layout within 1 ps of sign-off's setup slack.
+The table gives each target against the measured result of the release
+run, run 017 (commit ca6ca08), and its source. "Sign-off" is that run's
+whole sign-off, and "flow" the layout flow and own checks of the same
+make call, whose route check read setup within 1 ps of sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,7 +49,7 @@ same layout within 1 ps of sign-off's setup slack.
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
 | Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
-| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | scripts/check_floorplan.py |
+| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | sign-off goals, scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
 | Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |
@@ -56,7 +59,7 @@ same layout within 1 ps of sign-off's setup slack.
 | Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (open), 19 of 20 in control | sign-off |
 
 The bench figures come from the bench runs in sign-off and are the
-same as those of runs 008 to 014, since the RTL has not changed since
+same as those of runs 008 to 017, since the RTL has not changed since
 commit 09ff73c. Two engines (the half-rate variant, simulated outside
 sign-off) give an iteration of 4,844 cycles, a latency of 48,591
 cycles and a codeword interval of 65,520 cycles
@@ -101,17 +104,48 @@ integration notes; the bit-exact reference model and its cases; the
 full RTL at four engines, frozen; the eleven-run bench; the floorplan,
 power grid, slice placement, scan insertion and stitching, clock tree
 with the SRAM clocks about 1 ns early, routing, the routed ECO stage
-and GDS; the hand-off views; and every sign-off check on run 014's
-layout but the mutant score.
+and GDS; the hand-off views; and every sign-off check of the release
+run but the mutant score. The layout rebuilds exactly from a clean
+checkout at the pinned thread count (runs 014 and 017 have the same
+final DEF).
 
-Open: the mutant score, 70% of 30 against 85%. The nine survivors are
-described in [signoff/pending](signoff/pending), each with the reason
-that no port shows it under legal stimulus. Not checked: the kit's
-extra DRC rules (left out by `[decks] extra_rules = false`, since they
-run on one core for over an hour at this size) and metal density, since
-the flow inserts no metal fill and leaves it to the chip. The SRAM clock pins reach a
-lead of 0.75 to 1.06 ns on the registers' mean arrival, but slot 5 only
-0.47 ns (runs/010-final-layout.rst); its read paths still meet timing.
+Open: the mutant score, 70% of 30 against 85%. Each of the nine
+survivors was traced cycle by cycle on all eleven bench runs, and none
+reaches a port ([runs/016-mutant-survivors.rst](runs/016-mutant-survivors.rst));
+seven change nothing that the design uses, against the four that the
+bar allows, and two are of the kind that sign-off sets aside but whose
+analysis did not finish on this design. The item stays in
+[signoff/pending](signoff/pending), so the block is not signed off.
+
+Not checked by sign-off: the kit's extra DRC rules (left out by
+`[decks] extra_rules = false`, as at a release of this size) and metal
+density, since the flow inserts no metal fill and leaves it to the
+chip. The density deck, run once outside sign-off, found every layer
+below its minimum without fill (doc/integration.rst, section 9). The
+SRAM clock pin of slot macro 5 leads the registers by only 0.47 ns,
+against 0.74 to 1.06 ns for the others, because of its distance from
+the clock port; its read paths meet setup by 1.01 ns, so it stands
+([runs/015-slot5-clock-lead.rst](runs/015-slot5-clock-lead.rst)).
+
+## Release 1.0
+
+Release 1.0 is commit ca6ca08 and its layout, which run 017 built from
+a clean checkout and signed off as far as it goes: SIGNOFF OPEN, with
+the mutant score as the only open item. It is therefore released **not
+signed off**, with that miss listed. Later commits change only records
+and documents. The hand-off views are GDS, LEF, the routed netlist, a
+SPEF for each corner (typical nominal, slow and fast with sign-off's
+capacitance scales), an SDC for each mode and a timing model at the
+slow, typical and fast corners. None is committed. They are built into
+`build/flow/views/` by
+
+    make views
+
+which runs the flow first where its results are missing, and ends with
+a read-back check of the abstract, the models and the SPEFs. Their
+making, checks and limits, the pins, supply, clocks, resets, test and
+the checks left to the chip are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -127,16 +161,27 @@ design, the route check on OpenROAD's extraction at sign-off's corner
 wire loads (which fails on any router marker, unrouted net or negative
 slack that signoff/pending does not list), the equivalence proof of the
 final netlist, the scan chain checks and integrity simulation, and the
-four-state reset simulation. `.ci/run` on a fresh clone of commit
-f7a50f1 with an empty HOME passed in 41 minutes on this machine, and
-rebuilt run 014's layout with the same ECO rounds and route check
-(setup +0.066 ns, hold +0.088 ns).
+four-state reset simulation. `.ci/run` installs what it needs and runs
+`make ci`. On a fresh clone of commit 6ebd90b with an empty HOME it
+passed in 54 minutes, with other runs sharing the machine, and rebuilt
+the release layout with the same final DEF and route check (setup
++0.066 ns, hold +0.088 ns).
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs
-the project's own checks and builds the hand-off views, and then runs
-the whole sign-off. `make views` builds the hand-off views (GDS, LEF,
-netlist, SPEF, an SDC for each mode and a timing model for each corner)
-described in [doc/integration.rst](doc/integration.rst).
+    make signoff SIGNOFF_ARGS=--record
+
+rebuilds the block to GDS, runs the project's own checks, builds the
+hand-off views and then runs the whole sign-off into
+`build/signoff/full/`; `--record` writes its figures into
+`runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
+bars. From a clean checkout it took 2 h 7 min on a machine of 15 cores
+and 48 GB (run 017): about 45 minutes of flow at 8 threads, the checks
+and views, and 75 minutes of sign-off. The whole sign-off needs about
+31 GB of memory at its DRC and LVS steps. A first clean run was ended
+by the out-of-memory killer there while other large jobs ran beside it,
+so it should run alone. The build takes about 13 GB of disk with the sign-off; `build/`
+may be a link to a larger disk. `make pin-table` writes the pin table of
+the integration notes from the final DEF, and `make power-sources` the
+IR feed points of the assumed chip grid.
 
 The project needs the installed `signoff` command (the project's
 sign-off, version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,

@@ -13,8 +13,9 @@ the port and register behaviour is in
 
 ![scppm_dec routed, metal layers](doc/layout_routed.png)
 
-The picture shows the routed GDS (Metal1 to TopMetal1) of run 017, the
-release run, drawn by `make picture-routed`; the placed view is
+The picture shows the routed GDS (Metal1 to TopMetal1) of run 014,
+drawn by `make picture-routed`; run 017, the release run, rebuilt that
+layout with the same final DEF. The placed view is
 [doc/layout_placed.png](doc/layout_placed.png).
 
 Run 017 rebuilt the block from a clean checkout of commit ca6ca08 with
@@ -132,8 +133,8 @@ the clock port; its read paths meet setup by 1.01 ns, so it stands
 Release 1.0 is commit ca6ca08 and its layout, which run 017 built from
 a clean checkout and signed off as far as it goes: SIGNOFF OPEN, with
 the mutant score as the only open item. It is therefore released **not
-signed off**, with that miss listed. Later commits change only records
-and documents. The hand-off views are GDS, LEF, the routed netlist, a
+signed off**, with that miss listed. Later commits change only records,
+documents and the make target drc-extra. The hand-off views are GDS, LEF, the routed netlist, a
 SPEF for each corner (typical nominal, slow and fast with sign-off's
 capacitance scales), an SDC for each mode and a timing model at the
 slow, typical and fast corners. None is committed. They are built into

@@ -165,6 +165,23 @@ crossing entry of core_rst_n is taken on its reason alone. Power comes
 from a run without cell delays, so glitch power is left out. The
 mutant score stays open (runs/016-mutant-survivors.rst).
 
+5. Release bars
+===============
+
+``signoff run signoff/scppm_dec.toml --release`` on this layout was not
+completed. Three attempts in the same checkout, with ``-j 6``, ran
+beside the CI dry run and the extra DRC rules below and were stopped
+to keep memory for those, the last after lock, design, size, bench,
+structure, placement, antenna and coverage had passed. A release run
+with ``--only`` is refused (a release runs every check). Under the
+release bars an open item fails, so with the mutant score open a
+release run cannot pass. Whether any other check would differ under
+the release bars was not seen. Release 1.0 goes ahead from this layout
+with the miss listed.
+
+6. Earlier attempt
+==================
+
 A first clean-checkout run of commit 54dbe6d, with the bench before run
 016, rebuilt the same DEF and passed the own checks and views. Its whole
 sign-off was ended by the kernel's out-of-memory killer at the DRC

@@ -169,10 +169,11 @@ mutant score stays open (runs/016-mutant-survivors.rst).
 ===============
 
 ``signoff run signoff/scppm_dec.toml --release`` on this layout was not
-completed. Three attempts in the same checkout, with ``-j 6``, ran
-beside the CI dry run and the extra DRC rules below and were stopped
-to keep memory for those, the last after lock, design, size, bench,
-structure, placement, antenna and coverage had passed. A release run
+completed. Four attempts in the same checkout, with ``-j 6``, ran
+beside the CI dry run and the extra DRC rules and were stopped to keep
+memory and time for those, two by a watch on free memory and two by
+hand. The last was stopped after lock, design, size, bench, structure,
+placement, antenna and coverage had passed. A release run
 with ``--only`` is refused (a release runs every check). Under the
 release bars an open item fails, so with the mutant score open a
 release run cannot pass. Whether any other check would differ under

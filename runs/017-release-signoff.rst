@@ -165,7 +165,22 @@ crossing entry of core_rst_n is taken on its reason alone. Power comes
 from a run without cell delays, so glitch power is left out. The
 mutant score stays open (runs/016-mutant-survivors.rst).
 
-5. Release bars
+5. Extra DRC rules
+==================
+
+``make drc-extra`` ran the kit's extra rules once on this layout,
+outside continuous integration, through sign-off's DRC check with a
+copy of the configuration that turns them on. Sign-off splits them
+into six decks. Three finished with no marker: the latch-up rules
+LU.a, LU.d and LU.d1 (parts 1 to 3). The other three were still
+running when this work was landed and are not judged: part 0 (179
+front-end and device rules, Activ to pSD), part 4 (LU.c and LU.c1),
+both after 106 minutes, and part 5 (88 metal and via rules, M1 to
+TopMetal2 fill), after 25 minutes. A single-threaded run of the kit's
+whole extra deck on run 014's GDS had not finished after two hours
+either, and was stopped to keep memory for the sign-off of this run.
+
+6. Release bars
 ===============
 
 ``signoff run signoff/scppm_dec.toml --release`` on this layout was not
@@ -180,7 +195,7 @@ release run cannot pass. Whether any other check would differ under
 the release bars was not seen. Release 1.0 goes ahead from this layout
 with the miss listed.
 
-6. Earlier attempt
+7. Earlier attempt
 ==================
 
 A first clean-checkout run of commit 54dbe6d, with the bench before run

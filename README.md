@@ -42,7 +42,7 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Hold, every mode, fast corner | >= 0, 0.05 ns uncertainty | +0.088 ns | sign-off |
 | Slew, capacitance, fanout, port buffers | no violation | 28 of 28 items pass | sign-off |
 | Static IR drop, each rail | <= 3% | VDD 0.05%, VSS 0.13% | sign-off, fed at an assumed TopMetal2 grid (doc/integration.rst) |
-| DRC (kit deck, no waiver), LVS, antennas | clean | clean; the kit's extra rules and metal density not run | sign-off |
+| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules); of the kit's extra rules, the three latch-up decks that finished are clean and three decks did not finish; density fails without fill, left to the chip | sign-off, `make drc-extra` |
 | Router markers, opens, shorts | 0 | 0 | sign-off, scripts/check_route.py |
 | Clock-domain crossings | every crossing listed and checked | 9 of 9 items pass | sign-off |
 | Equivalence, final netlist to RTL | proved | proved (sign-off equiv and rtl, the flow's equivalence proof) | sign-off, flow |
@@ -121,7 +121,11 @@ analysis did not finish on this design. The item stays in
 Not checked by sign-off: the kit's extra DRC rules (left out by
 `[decks] extra_rules = false`, as at a release of this size) and metal
 density, since the flow inserts no metal fill and leaves it to the
-chip. The density deck, run once outside sign-off, found every layer
+chip. `make drc-extra` ran the extra rules once on run 017's layout:
+three of their six decks finished clean and three did not finish, so
+those rules are unchecked
+([runs/017-release-signoff.rst](runs/017-release-signoff.rst), section
+5). The density deck, run once outside sign-off, found every layer
 below its minimum without fill (doc/integration.rst, section 9). The
 SRAM clock pin of slot macro 5 leads the registers by only 0.47 ns,
 against 0.74 to 1.06 ns for the others, because of its distance from

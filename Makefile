@@ -52,7 +52,7 @@ signoff: flow flow-chains flow-reset-sim views
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this
 # size, run once on the built layout from a copy of the configuration.
-drc-extra:
+drc-extra: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	sed -e 's/^extra_rules *= *false/extra_rules = true/' -e '/^design *=/i name = "scppm_dec"' \
 	    $(SIGNOFF_CONFIG) > $(SIGNOFF_OUT)/extra_rules.toml

@@ -55,8 +55,9 @@ sign-off's slack of run 014. Run 016 changed only the bench and the
 documents: it traced each surviving mutant of the sign-off draw and
 gives the mutant score. Run 017 rebuilt run 014's layout exactly from a
 clean checkout of commit ca6ca08 with ``make signoff``, which ran the
-own checks, the views and the whole sign-off. It is the release run. Hold before the tree is shown as
-the placement left it, since it is repaired after the tree.
+own checks, the views and the whole sign-off. It is the release run.
+Hold before the tree is shown as the placement left it, since it is
+repaired after the tree.
 
 2. Simulation records
 =====================

@@ -42,7 +42,7 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Hold, every mode, fast corner | >= 0, 0.05 ns uncertainty | +0.088 ns | sign-off |
 | Slew, capacitance, fanout, port buffers | no violation | 28 of 28 items pass | sign-off |
 | Static IR drop, each rail | <= 3% | VDD 0.05%, VSS 0.13% | sign-off, fed at an assumed TopMetal2 grid (doc/integration.rst) |
-| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules); of the kit's extra rules, the three latch-up decks that finished are clean and three decks did not finish; density fails without fill, left to the chip | sign-off, `make drc-extra` |
+| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules); extra rules: three of six decks (LU.a, LU.d, LU.d1) clean, three not finished; density fails without fill, left to the chip | sign-off, `make drc-extra` |
 | Router markers, opens, shorts | 0 | 0 | sign-off, scripts/check_route.py |
 | Clock-domain crossings | every crossing listed and checked | 9 of 9 items pass | sign-off |
 | Equivalence, final netlist to RTL | proved | proved (sign-off equiv and rtl, the flow's equivalence proof) | sign-off, flow |
@@ -50,7 +50,7 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
 | Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
-| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | sign-off goals, scripts/check_floorplan.py |
+| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | sign-off goals (scripts/check_floorplan.py holds it to 7 mm2) |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
 | Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |
@@ -138,8 +138,8 @@ Release 1.0 is commit ca6ca08 and its layout, which run 017 built from
 a clean checkout and signed off as far as it goes: SIGNOFF OPEN, with
 the mutant score as the only open item. It is therefore released **not
 signed off**, with that miss listed. Later commits change only records,
-documents and the make target drc-extra. The hand-off views are GDS, LEF, the routed netlist, a
-SPEF for each corner (typical nominal, slow and fast with sign-off's
+documents and the make target drc-extra. The hand-off views are GDS,
+LEF, the routed netlist, a SPEF for each corner (typical nominal, slow and fast with sign-off's
 capacitance scales), an SDC for each mode and a timing model at the
 slow, typical and fast corners. None is committed. They are built into
 `build/flow/views/` by
@@ -183,8 +183,8 @@ and 48 GB (run 017): about 45 minutes of flow at 8 threads, the checks
 and views, and 75 minutes of sign-off. The whole sign-off needs about
 31 GB of memory at its DRC and LVS steps. A first clean run was ended
 by the out-of-memory killer there while other large jobs ran beside it,
-so it should run alone. The build takes about 13 GB of disk with the sign-off; `build/`
-may be a link to a larger disk. `make pin-table` writes the pin table of
+so it should run alone. The build takes about 13 GB of disk with the
+sign-off, and `build/` may be a link to a larger disk. `make pin-table` writes the pin table of
 the integration notes from the final DEF, and `make power-sources` the
 IR feed points of the assumed chip grid.
 

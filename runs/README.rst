@@ -62,9 +62,11 @@ repaired after the tree.
 2. Simulation records
 =====================
 
-Two records cover simulations outside the layout runs.
+Three records cover simulations outside the layout runs.
 ``sim-two-engines.rst`` gives the sustained workload of the two-engine
-variant, and ``sim-scan-reset.rst`` the chain-integrity simulation, the
-chain checks and the four-state reset simulation on the routed design.
+variant, ``sim-scan-reset.rst`` the chain-integrity simulation, the
+chain checks and the four-state reset simulation on the routed design,
+and ``sim-write-through.rst`` the activity of the LLR banks'
+write-through on each bank over the bench runs.
 Run 014's layout is checked by ``make flow-chains flow-reset-sim``, and
 its record gives the result, as does run 017's for its rebuild.

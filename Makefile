@@ -10,6 +10,7 @@ SIGNOFF_ARGS   ?=
 include model/cases.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra clean
 
@@ -39,16 +40,21 @@ picture-routed: $(FLOW_RESULTS)/6_final.gds
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar flow flow-chains flow-reset-sim
+ci: function eco-bench eco-bench-unpatched model-calendar flow flow-chains flow-reset-sim eco
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ---------------------------------------------------------------
 # The flow runs the floorplan, early sign-off, route and equivalence
-# checks; the chain and reset checks and the hand-off views follow, and
-# then the whole sign-off.
-signoff: flow flow-chains flow-reset-sim views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full
+# checks; the chain and reset checks and the hand-off views follow. The
+# ECO of release 1.1 and its checks and views come next, and then the
+# whole sign-off of each release, one after the other, since each needs
+# about 31 GB.
+signoff: flow flow-chains flow-reset-sim views eco eco-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
+	exit $$status
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this
 # size, run once on the built layout from a copy of the configuration.

@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
 
-.PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra clean
+.PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra floorplan-faults clean
 
 all: flow
 
@@ -37,10 +37,23 @@ two-engines:
 picture-routed: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/layout_routed.png
 
+# The floorplan check must miss a die wider than the frozen outline and
+# a rotated LLR macro.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan flow/floorplan.tcl \
+                  --slices $(SLICE_LIST) $(addprefix --lef ,$(FLOW_LEFS))
+
+floorplan-faults: $(PLACED_DEF)
+	python3 tests/cases/grow_die.py $(PLACED_DEF) $(FLOW_BUILD)/grown_die.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/grown_die.def > $(FLOW_BUILD)/grown_die.txt; test $$? -eq 1
+	grep "^MISS  die area" $(FLOW_BUILD)/grown_die.txt
+	python3 tests/cases/rotate_macro.py $(PLACED_DEF) $(FLOW_BUILD)/rotated_macro.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/rotated_macro.def > $(FLOW_BUILD)/rotated_macro.txt; test $$? -eq 1
+	grep "^MISS  macro orientation" $(FLOW_BUILD)/rotated_macro.txt
+
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function eco-bench eco-bench-unpatched model-calendar flow flow-chains flow-reset-sim eco
+ci: function eco-bench eco-bench-unpatched model-calendar flow floorplan-faults flow-chains flow-reset-sim eco
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

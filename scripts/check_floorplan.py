@@ -16,7 +16,8 @@ TARGET_UTIL_TOLERANCE = 0.03
 # The outline formula rounds the core to whole sites and rows.
 OUTLINE_TOLERANCE = 0.005
 MAX_ASPECT = 1.3
-MAX_DIE_UM2 = 7.0e6
+# The frozen outline's die-area goal
+MAX_DIE_UM2 = 6_203_100
 SLOT_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 LLR_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 WEST_PORTS = re.compile(r"^(slot_\w+|core_clk|core_rst_n|scan_in|scan_en|scan_mode)$")
@@ -171,7 +172,7 @@ def main():
     die_w, die_h = die[2] - die[0], die[3] - die[1]
     aspect = max(die_w, die_h) / min(die_w, die_h)
     record("aspect", aspect <= MAX_ASPECT, f"{aspect:.3f} (at most {MAX_ASPECT})")
-    record("die area", die_w * die_h <= MAX_DIE_UM2, f"{die_w * die_h / 1e6:.3f} mm2 (at most {MAX_DIE_UM2 / 1e6:.1f})")
+    record("die area", die_w * die_h <= MAX_DIE_UM2, f"{die_w * die_h:,.0f} um2 (at most {MAX_DIE_UM2:,})")
 
     # Utilization
     macros = {name: entry for name, entry in design["components"].items() if entry[0] in (SLOT_MASTER, LLR_MASTER)}

@@ -25,6 +25,10 @@ run 017's. The whole sign-off of run 017 passed every check but the
 mutant score, which stays open, so the block is released not signed
 off.
 
+Release 1.1 is release 1.0's layout with a metal-only ECO that sends the
+data words most significant bit first (run 018). Section 10 gives what
+changes for the chip.
+
 2. Views
 ========
 
@@ -567,3 +571,27 @@ continuous integration, three of its six decks finished with no marker
 within the run (179 front-end and device rules, LU.c and LU.c1, and 88
 metal, via and fill rules). Those are left to the chip's own DRC
 (runs/017-release-signoff.rst, section 5).
+
+10. Release 1.1
+===============
+
+Release 1.1 changes only the order of the bits in the data words of the
+decoded stream (interface description, section 3.1). The chip's
+consumer of the stream must take information bit 32n+b from bit 31-b
+of data word n, and find bits 9 to 0 of word 77 zero. The status word is
+unchanged. Nothing changes at the pins: their names, places, timing
+budgets and loads, the outline, supply, clocks, resets, scan and the
+throughput and latency stay as in release 1.0, and the chip needs no
+other change.
+
+The layout is release 1.0's with 38 nets rerouted on Metal1 to Metal5
+and Via1 to Via4 inside the output stream. No cell was added, removed,
+resized or moved, and the clock tree and the base layers are unchanged
+(run 018). ``make eco-views`` builds release 1.1's views into
+``build/eco/views/`` from the ECO layout, with the same files and
+checks as section 2, and compares its abstract with release 1.0's: the
+two are equal, so the chip's floorplan and LEF stay as they are. The
+GDS, netlist, SPEFs, SDCs and timing models of release 1.1 replace
+those of release 1.0. The block's slack at the ports and at its worst
+paths is that of release 1.0 (run 018, section 5).
+

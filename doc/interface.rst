@@ -74,9 +74,13 @@ A dropped codeword takes no sequence number.
 ---------
 
 Each codeword leaves as 78 data words and one status word, in the
-order in which the codewords were received. Bit b of data word n is
-information bit 32n+b, and word 77 is zero above bit 21. The status word
-has dec_last high and holds the fields in the table below.
+order in which the codewords were received. Data words are sent most
+significant bit first: information bit 32n+b is bit 31-b of data word n,
+so word 77 holds information bits 2,464 to 2,485 in bits 31 to 10 and is
+zero in bits 9 to 0. Release 1.0 sends information bit 32n+b in bit b
+of data word n, with word 77 zero above bit 21. The status word has
+dec_last high and holds the fields in the table below, in both
+releases.
 
 .. table:: Status word
 

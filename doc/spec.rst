@@ -576,9 +576,17 @@ while no buffer is free.
 10.3 Output stream
 ------------------
 
-A codeword leaves as 78 data words and one status word. Bit b of data
-word n is ``u[32n + b]``, and word 77 is zero above bit 21. The status
-word has dec_last high.
+A codeword leaves as 78 data words and one status word. The output
+stream packs the 18-bit decision words into a shift register with the
+earliest bit lowest and takes each data word from its low 32 bits, the
+mask of word 77 applied. The order of the data bits is made where that
+word is selected for the output register (``push_data`` in
+output_stream.sv). Release 1.1 reverses the 32 bits there, so
+``u[32n + b]`` is bit 31-b of data word n, and word 77 holds
+``u[2464]`` to ``u[2485]`` in bits 31 to 10 and is zero in bits 9 to 0.
+Release 1.0 takes them in order, ``u[32n + b]`` in bit b and word 77
+zero above bit 21. The status word has dec_last high and is the same in
+both releases.
 
 .. table:: Status word
 

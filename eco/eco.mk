@@ -141,9 +141,11 @@ eco-checks: eco-timing $(ECO_BUILD)/scan_chains.txt
 # ---------------------------------------------------------------
 # Hand-off views and sign-off of release 1.1
 # ---------------------------------------------------------------
-# The pins and outline are release 1.0's, so the abstract must not
-# change.
-eco-views: eco-layout views
+# make views builds both releases' views. The pins and outline are
+# release 1.0's, so the abstract must not change.
+views: eco-views
+
+eco-views: eco-layout $(VIEWS_WORK)/check.txt
 	$(ECO_MAKE) views
 	cmp $(VIEWS_DIR)/scppm_dec.lef $(ECO_BUILD)/views/scppm_dec.lef
 	@echo "eco: the abstract of release 1.1 equals release 1.0's"

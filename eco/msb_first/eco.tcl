@@ -97,6 +97,19 @@ proc copies_of {net} {
     return $copies
 }
 
+# The kit's Liberty fanout limit, which sign-off holds on every net
+set max_fanout 8
+
+proc fanout {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc distance {iterm net} {
     set driver [driver_of $net]
     set load   [[$iterm getInst] getBBox]
@@ -136,7 +149,13 @@ set touched {}
 set choices {}
 set moved 0
 set channel [open $::env(ECO_PLAN)]
-foreach line [split [read $channel] \n] {
+set lines [split [read $channel] \n]
+close $channel
+
+# Every planned pin leaves its net first, so that the loads it frees
+# count before the new ones go on.
+set moves {}
+foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign $line verb load_path load_pin old_driver new_driver
     if {$verb ne "reconnect"} {
@@ -153,23 +172,33 @@ foreach line [split [read $channel] \n] {
     if {$found eq "NULL" || [plain [pin_name $found]] ne $old_driver} {
         error "eco: $load_path/$load_pin reads [expr {$found eq "NULL" ? "no driver" : [pin_name $found]}], not $old_driver"
     }
+    $iterm disconnect
+    dict set touched [$old_net getName] $old_net
+    lappend moves [list $iterm $load_path $load_pin $old_driver $old_net $new_driver]
+}
+
+foreach move $moves {
+    lassign $move iterm load_path load_pin old_driver old_net new_driver
 
     # The new signal is taken from its nearest driver or buffered copy
+    # that has room for one more load.
     set nets {}
     foreach driver [split $new_driver ,] {
         lappend nets {*}[copies_of [[find_pin $driver] getNet]]
     }
     set best ""
     foreach net $nets {
+        if {[fanout $net] >= $max_fanout} continue
         set length [distance $iterm $net]
         if {$best eq "" || $length < $best_length} {
             set best $net
             set best_length $length
         }
     }
-    $iterm disconnect
+    if {$best eq ""} {
+        error "eco: every copy of $new_driver drives $max_fanout loads, so $load_path/$load_pin needs a buffer"
+    }
     $iterm connect $best
-    dict set touched [$old_net getName] $old_net
     dict set touched [$best getName] $best
     dict set choices [pin_name $iterm] [list $iterm $nets]
     incr moved
@@ -177,7 +206,6 @@ foreach line [split [read $channel] \n] {
               $load_path $load_pin $old_driver [$old_net getName] [pin_name [driver_of $best]] [$best getName] \
               [expr {$best_length / double([$block getDbUnitsPerMicron])}]]
 }
-close $channel
 if {$moved == 0} {
     error "eco: the plan moves no pin"
 }
@@ -207,12 +235,16 @@ foreach net [dict values $touched] {
     }
 }
 
-# Drivers left without a load are counted; none is expected.
+# Drivers left without a load, or over the fanout limit, are counted;
+# neither is expected.
 set idle 0
 foreach net [dict values $touched] {
     if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
         puts "eco: net [$net getName] has [llength [$net getITerms]] pin left"
         incr idle
+    }
+    if {[fanout $net] > $max_fanout} {
+        error "eco: net [$net getName] drives [fanout $net] loads, over the limit of $max_fanout"
     }
 }
 

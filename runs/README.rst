@@ -40,6 +40,7 @@ macros in um2, without fill.
    015   015-slot5-clock-lead     study of 014      +0.067   0.000     +0.088   none         none   none
    016   016-mutant-survivors     bench, mutants    none     none      none     none         none   none
    017   017-release-signoff      GDS, clean        +0.066   0.000     +0.088   7            0      4,302,941
+   018   018-eco-msb-first        ECO on 017, GDS   +0.066   0.000     +0.088   none         0      4,302,941
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -55,7 +56,10 @@ sign-off's slack of run 014. Run 016 changed only the bench and the
 documents: it traced each surviving mutant of the sign-off draw and
 gives the mutant score. Run 017 rebuilt run 014's layout exactly from a
 clean checkout of commit ca6ca08 with ``make signoff``, which ran the
-own checks, the views and the whole sign-off. It is the release run.
+own checks, the views and the whole sign-off. It is the release run of
+release 1.0. Run 018 is release 1.1, a metal-only ECO on run 017's
+layout that moved 52 pins and rerouted 38 nets with no global-route
+overflow, timed on OpenROAD's extraction at sign-off's corner loads.
 Hold before the tree is shown as the placement left it, since it is
 repaired after the tree.
 

@@ -18,3 +18,22 @@ scppm_dec,setup_slack_ns,0.067224
 scppm_dec,synth_cells,132017
 scppm_dec,timed_endpoints,221900
 scppm_dec,wire_length_um,8.82841e+06
+scppm_dec_eco,bench_codeword_cycles,32760
+scppm_dec_eco,bench_cycles,163143
+scppm_dec_eco,bench_iteration_cycles,2482
+scppm_dec_eco,bench_latency_cycles,24970
+scppm_dec_eco,bench_workload_end_ns,1.20111e+06
+scppm_dec_eco,bench_workload_start_ns,213
+scppm_dec_eco,cell_area_um2,2.79973e+06
+scppm_dec_eco,core_area_um2,6.12733e+06
+scppm_dec_eco,die_area_um2,6.20303e+06
+scppm_dec_eco,excepted_endpoints,95686
+scppm_dec_eco,exceptions,10
+scppm_dec_eco,hold_slack_ns,0.088229
+scppm_dec_eco,max_delays_ns,67.692
+scppm_dec_eco,period_ns,7.692
+scppm_dec_eco,power_mw,103.287
+scppm_dec_eco,setup_slack_ns,0.067224
+scppm_dec_eco,synth_cells,131681
+scppm_dec_eco,timed_endpoints,221900
+scppm_dec_eco,wire_length_um,8.8294e+06

@@ -9,13 +9,17 @@ each iteration and streams the decoded bits out. It holds ten SRAMs and
 about 132,000 cells, and is built for 130 MHz at the slow corner
 (1.08 V, 125 C). The specification is [doc/spec.rst](doc/spec.rst) and
 the port and register behaviour is in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst). Release 1.1 sends the data
+words of the decoded stream most significant bit first, as a metal-only
+ECO on release 1.0's routed layout; nothing else changes at the ports.
 
 ![scppm_dec routed, metal layers](doc/layout_routed.png)
 
 The picture shows the routed GDS (Metal1 to TopMetal1) of run 014,
-drawn by `make picture-routed`; run 017, the release run, rebuilt that
-layout with the same final DEF. The placed view is
+drawn by `make picture-routed`; run 017, the release run of release
+1.0, rebuilt that layout with the same final DEF, and release 1.1
+reroutes 38 of its nets inside the output stream, which the picture's
+scale does not show. The placed view is
 [doc/layout_placed.png](doc/layout_placed.png).
 
 Run 017 rebuilt the block from a clean checkout of commit ca6ca08 with
@@ -50,7 +54,7 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
 | Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
-| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6.203 mm2 | sign-off goals (scripts/check_floorplan.py holds it to 7 mm2) |
+| Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6,203,033 um2 | sign-off goals, scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
 | Slice registers within one row of their site | all | 1,680 of 1,680, largest move 0 um | scripts/check_floorplan.py |
@@ -108,7 +112,9 @@ with the SRAM clocks about 1 ns early, routing, the routed ECO stage
 and GDS; the hand-off views; and every sign-off check of the release
 run but the mutant score. The layout rebuilds exactly from a clean
 checkout at the pinned thread count (runs 014 and 017 have the same
-final DEF).
+final DEF, and this commit's flow gives it again). Release 1.1's ECO,
+its equivalence proof against the patched RTL, its frozen check and
+its views are closed as well (run 018).
 
 Open: the mutant score, 70% of 30 against 85%. Each of the nine
 survivors was traced cycle by cycle on all eleven bench runs, and none
@@ -116,7 +122,17 @@ reaches a port ([runs/016-mutant-survivors.rst](runs/016-mutant-survivors.rst));
 seven change nothing that the design uses, against the four that the
 bar allows, and two are of the kind that sign-off sets aside but whose
 analysis did not finish on this design. The item stays in
-[signoff/pending](signoff/pending), so the block is not signed off.
+[signoff/pending](signoff/pending) for both releases, with the same draw
+and survivors, so neither is signed off.
+
+A weakness of the bench that stays: the LLR store's write-through from
+port B to port A is never active. A probe counted it on each of the
+four banks in every bench run and found it idle on all of them, and no
+order of requests at the ports can reach it, since the calendars never
+bring a read and a write of one word into the same cycle
+([runs/sim-write-through.rst](runs/sim-write-through.rst)). The logic
+stays in the frozen RTL, and its branch is one of the four that
+coverage misses.
 
 Not checked by sign-off: the kit's extra DRC rules (left out by
 `[decks] extra_rules = false`, as at a release of this size) and metal
@@ -132,25 +148,43 @@ against 0.74 to 1.06 ns for the others, because of its distance from
 the clock port; its read paths meet setup by 1.01 ns, so it stands
 ([runs/015-slot5-clock-lead.rst](runs/015-slot5-clock-lead.rst)).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ca6ca08 and its layout, which run 017 built from
-a clean checkout and signed off as far as it goes: SIGNOFF OPEN, with
-the mutant score as the only open item. It is therefore released **not
-signed off**, with that miss listed. Later commits change only records,
-documents and the make target drc-extra. The hand-off views are GDS,
-LEF, the routed netlist, a SPEF for each corner (typical nominal, slow and fast with sign-off's
-capacitance scales), an SDC for each mode and a timing model at the
-slow, typical and fast corners. None is committed. They are built into
-`build/flow/views/` by
+The two releases are given in the table below.
+
+| | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Commit | ca6ca08 | RELEASE11 |
+| Run that signed it off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF_018 |
+| At the ports | information bit 32n+b in bit b of data word n | information bit 32n+b in bit 31-b of data word n; pins, timing budgets, throughput and latency as in 1.0 |
+| Layout | run 014's, rebuilt exactly | 1.0's with 52 pins moved and 38 nets rerouted on Metal1 to Metal5 and Via1 to Via4; no cell added, removed, resized or moved |
+| Built by | `make flow` (`build/flow/`) | `make eco` after `make flow` (`build/eco/`) |
+
+Both are released **not signed off**, with the mutant score listed.
+Release 1.0 still rebuilds exactly: the flow of this commit gives run
+017's final DEF byte for byte. Release 1.1 is release 1.0 plus the
+scripted ECO of [eco/](eco/): `make eco` applies the patches in
+`eco/msb_first/` to a copy of the sources, synthesizes the copy, finds
+the pins to move (`scripts/eco_plan.py`), moves and routes them on
+release 1.0's final database (`eco/msb_first/eco.tcl`), and checks the
+result: timing in every mode, the route check, the equivalence proof
+against the patched RTL, the chains and the reset simulation
+([runs/018-eco-msb-first.rst](runs/018-eco-msb-first.rst)).
+
+The hand-off views are GDS, LEF, the routed netlist, a SPEF for each
+corner (typical nominal, slow and fast with sign-off's capacitance
+scales), an SDC for each mode and a timing model at the slow, typical
+and fast corners. None is committed.
 
     make views
 
-which runs the flow first where its results are missing, and ends with
-a read-back check of the abstract, the models and the SPEFs. Their
-making, checks and limits, the pins, supply, clocks, resets, test and
-the checks left to the chip are in
-[doc/integration.rst](doc/integration.rst).
+builds release 1.0's views into `build/flow/views/` and release 1.1's
+into `build/eco/views/`, running the flow and the ECO first where
+their results are missing, checks each set by reading it back, and
+holds release 1.1's abstract equal to release 1.0's. Their making,
+checks and limits, the pins, supply, clocks, resets, test, what the
+chip does differently for release 1.1 and the checks left to the chip
+are in [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -159,34 +193,45 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the reference model's port-calendar check, and the flow at full
-size from synthesis through detailed routing, the routed ECO stage and
-GDS. With it run the floorplan check, the early sign-off on the placed
-design, the route check on OpenROAD's extraction at sign-off's corner
-wire loads (which fails on any router marker, unrouted net or negative
-slack that signoff/pending does not list), the equivalence proof of the
-final netlist, the scan chain checks and integrity simulation, and the
-four-state reset simulation. `.ci/run` installs what it needs and runs
-`make ci`. On a fresh clone of commit 6ebd90b with an empty HOME it
-passed in 54 minutes, with other runs sharing the machine, and rebuilt
-the release layout with the same final DEF and route check (setup
-+0.066 ns, hold +0.088 ns).
+checks, release 1.1's bench on its patched copy and, once more, on
+release 1.0's RTL, where it must fail, the reference model's
+port-calendar check, and the flow at full size from synthesis through
+detailed routing, the routed ECO stage and GDS. With it run the
+floorplan check, which must also miss a die wider than the frozen
+outline and a turned macro, the early sign-off on the placed design,
+the route check on OpenROAD's extraction at sign-off's corner wire
+loads (which fails on any router marker, unrouted net or negative slack
+that signoff/pending does not list), the equivalence proof of the final
+netlist, the scan chain checks and integrity simulation, and the
+four-state reset simulation. The ECO of release 1.1 follows, with its
+timing in every mode, the route check, the equivalence proof, the
+chain checks and the reset simulation on the ECO layout. `.ci/run`
+installs what it needs and runs `make ci`. CI_DRY_RUN
 
     make signoff SIGNOFF_ARGS=--record
 
-rebuilds the block to GDS, runs the project's own checks, builds the
-hand-off views and then runs the whole sign-off into
-`build/signoff/full/`; `--record` writes its figures into
-`runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
-bars. From a clean checkout it took 2 h 7 min on a machine of 15 cores
-and 48 GB (run 017): about 45 minutes of flow at 8 threads, the checks
-and views, and 75 minutes of sign-off. The whole sign-off needs about
-31 GB of memory at its DRC and LVS steps. A first clean run was ended
-by the out-of-memory killer there while other large jobs ran beside it,
-so it should run alone. The build takes about 13 GB of disk with the
-sign-off, and `build/` may be a link to a larger disk. `make pin-table` writes the pin table of
-the integration notes from the final DEF, and `make power-sources` the
-IR feed points of the assumed chip grid.
+rebuilds release 1.0 to GDS, applies the ECO, runs the project's own
+checks on both layouts, builds both sets of hand-off views, and then
+runs the whole sign-off of release 1.0 into `build/signoff/full/` and
+of release 1.1 into `build/signoff/eco_full/`, one after the other.
+`--record` writes their figures into `runs/signoff.csv`, and
+`SIGNOFF_ARGS=--release` applies the release bars. Its time depends on
+what else the machine runs. On a machine of 15 cores and 48 GB with
+nothing else running, release 1.0's flow from scratch took 28 minutes
+at 8 threads and its checks and views about 15 more (this commit's
+build), the ECO and its checks about 10 minutes, and a whole sign-off
+of one release 65 to 75 minutes (a clean-checkout `make signoff` of
+commit 22fa127, 65 minutes in all for release 1.0, and run 018).
+Run 017 took 2 h 7 min because other jobs shared the machine. Each
+whole sign-off needs about 31 GB of memory at its DRC and LVS steps; a
+first clean run was ended by the out-of-memory killer there while other
+large jobs ran beside it, so it should run alone. The build takes about
+15 GB of disk with both sign-offs, and `build/` may be a link to a
+larger disk. `make pin-table` writes the pin table of the integration
+notes from the final DEF, and `make power-sources` the IR feed points
+of the assumed chip grid. `make drc-extra` and `make eco-drc-extra` run
+the kit's extra DRC rules on each release's layout (section "What is
+closed and what is open").
 
 The project needs the installed `signoff` command (the project's
 sign-off, version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,

@@ -224,8 +224,63 @@ so the port budgets were those of an ideal clock and the figures
 read the wrong columns and passed them. Both were mended before the
 figures above.
 
-8. Not checked here
-===================
+8. Whole sign-off
+=================
 
-The whole sign-off of release 1.1 and the kit's extra DRC rules on the
-ECO layout are given in sections 9 and 10.
+``signoff run signoff/scppm_dec_eco.toml --record`` ran on the ECO
+layout alone on the machine, from 16:04 to 16:45, and ended as below.
+Its figures are in runs/signoff.csv under scppm_dec_eco.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 818 s
+   PASS  electrical   28 of 28 items passed, 843 s
+   OPEN  mutants      1 of 2 items passed, 850 s
+           fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+   PASS  slack        63 of 63 items passed, 889 s
+   PASS  ir           2 of 2 items passed, 2114 s
+   PASS  lvs          11 of 11 items passed, 2142 s
+   PASS  drc          3 of 3 items passed, 2258 s
+   PASS  rtl          6 of 6 items passed, 2450 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF OPEN scppm_dec_eco (not signed off): 29 passed; open: mutants; not applicable:
+   rebuilt, levels, faults, record
+
+Slack by mode and corner is given in the table below, in ns. It is
+release 1.0's to the picosecond (run 017), since the ECO's paths are
+not the worst in any mode.
+
+.. table:: Sign-off slack of release 1.1
+
+   ======== ========= ========= ========= ========= ========= =========
+   Mode     Setup     Setup     Setup     Hold      Hold      Hold
+            slow      typical   fast      slow      typical   fast
+   ======== ========= ========= ========= ========= ========= =========
+   func     +0.067    +2.074    +2.751    +0.275    +0.163    +0.088
+   capture  +0.067    +2.074    +2.751    +0.275    +0.163    +0.088
+   shift    +17.564   +18.280   +18.677   +0.275    +0.163    +0.088
+   ======== ========= ========= ========= ========= ========= =========
+
+The other figures are given in the table below.
+
+.. table:: Other sign-off figures of release 1.1
+
+   ===================== ==================================================
+   Check                 Result
+   ===================== ==================================================
+   IR drop               VDD 0.0465%, VSS 0.128% (at most 3%)
+   DRC                   590 rules of the kit's main deck, no marker
+   LVS                   599,016 instances, 155,556 nets and 261 ports
+                         compared, no open, short or port fault
+   frozen                ports, pins, pin order, outline, clock tree,
+                         placement, base layers, TopVia1 to TopMetal2
+                         unchanged
+   goals                 cells added, removed, resized, moved 0;
+                         nets rerouted 38 (at most 38)
+   equiv, rtl            proved against the patched synthesis and RTL
+   mutants               70% of 30 (21 caught), 19 of 20 in control; the
+                         same draw and survivors as release 1.0
+   power                 103.3 mW on test=workload, func, typical corner
+   ===================== ==================================================
+
+EXTRA_DECKS

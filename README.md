@@ -22,23 +22,28 @@ reroutes 38 of its nets inside the output stream, which the picture's
 scale does not show. The placed view is
 [doc/layout_placed.png](doc/layout_placed.png).
 
-Run 017 rebuilt the block from a clean checkout of commit ca6ca08 with
-`make signoff SIGNOFF_ARGS=--record`: synthesis to GDS, the project's
-own checks, the hand-off views and the whole sign-off in all three
-modes at the slow, typical and fast corners. Its final DEF is the one
-that run 014 signed off, byte for byte. Sign-off ended **SIGNOFF
-OPEN**: every check passed but the mutant score, which stays open in
-[signoff/pending](signoff/pending). The block is therefore **not signed
-off**. The report's lines are in
-[runs/017-release-signoff.rst](runs/017-release-signoff.rst), and its
+Release 1.1's whole sign-off (run 018) ran in all three modes at the
+slow, typical and fast corners on the ECO layout, with release 1.0's
+final database as the frozen start, and ended **SIGNOFF OPEN**: 29
+checks passed, among them frozen (ports, pins, pin order, outline,
+clock tree, placement, base layers and TopVia1 to TopMetal2 unchanged)
+and the ECO's goals (no cell added, removed, resized or moved, 38 nets
+rerouted), and only the mutant score stays open in
+[signoff/pending](signoff/pending). Release 1.0's (run 017, from a
+clean checkout of commit ca6ca08 with `make signoff`) ended the same
+way on the layout that this commit's flow still rebuilds byte for byte.
+Neither release is therefore **signed off**. The reports' lines are in
+[runs/018-eco-msb-first.rst](runs/018-eco-msb-first.rst) and
+[runs/017-release-signoff.rst](runs/017-release-signoff.rst), and their
 main figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets and results
 
-The table gives each target against the measured result of the release
-run, run 017 (commit ca6ca08), and its source. "Sign-off" is that run's
-whole sign-off, and "flow" the layout flow and own checks of the same
-make call, whose route check read setup within 1 ps of sign-off's.
+The table gives each target against the measured result of release
+1.1 (run 018), with release 1.0's (run 017, commit ca6ca08) beside it
+where the two differ, and its source. "Sign-off" is the run's whole
+sign-off, and "flow" the layout flow, the ECO and the own checks, whose
+route checks read setup within 1 ps of sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,14 +51,15 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Hold, every mode, fast corner | >= 0, 0.05 ns uncertainty | +0.088 ns | sign-off |
 | Slew, capacitance, fanout, port buffers | no violation | 28 of 28 items pass | sign-off |
 | Static IR drop, each rail | <= 3% | VDD 0.05%, VSS 0.13% | sign-off, fed at an assumed TopMetal2 grid (doc/integration.rst) |
-| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules); extra rules: three of six decks (LU.a, LU.d, LU.d1) clean, three not finished; density fails without fill, left to the chip | sign-off, `make drc-extra` |
+| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules; LVS of 599,016 instances, 155,556 nets, 261 ports); extra rules: EXTRA_RULES; density fails without fill, left to the chip | sign-off, `make eco-drc-extra` |
 | Router markers, opens, shorts | 0 | 0 | sign-off, scripts/check_route.py |
 | Clock-domain crossings | every crossing listed and checked | 9 of 9 items pass | sign-off |
-| Equivalence, final netlist to RTL | proved | proved (sign-off equiv and rtl, the flow's equivalence proof) | sign-off, flow |
+| Equivalence, final netlist to RTL | proved | proved against the patched RTL (sign-off equiv and rtl, the flow's equivalence proof); 1.0: proved against its RTL | sign-off, flow |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 38, from the gate-level difference | 0, 0, 0, 0; 38 | sign-off frozen and goals |
 | Iteration | <= 2,600 cycles | 2,482 cycles | bench `test=workload` |
 | Latency, last beat to last word | <= 27,000 cycles | 24,970 cycles | bench `test=workload` |
 | Codeword interval at 10 iterations | <= 32,760 cycles | 32,760 cycles (link rate) | bench `test=workload` |
-| Cells | planned 105,000, ceiling 210,000 | 132,027 synthesized (132,017 by sign-off's count), 24,141 registers | flow (synthesis), sign-off |
+| Cells | planned 105,000, ceiling 210,000 | release 1.0's layout, 132,027 synthesized (132,017 by sign-off's count), 24,141 registers; the patched synthesis that sign-off counts for 1.1 has 131,681, but the ECO layout keeps 1.0's cells | flow (synthesis), sign-off |
 | Die area | <= 6,203,100 um2, the outline frozen with the RTL (requirements: <= 7 mm2) | 6,203,033 um2 | sign-off goals, scripts/check_floorplan.py |
 | Aspect ratio | <= 1.3 | 1.07 | scripts/check_floorplan.py |
 | Utilization at the floorplan | 66% | 66.0% (68.3% placed) | scripts/check_floorplan.py |
@@ -64,8 +70,8 @@ make call, whose route check read setup within 1 ps of sign-off's.
 | Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (open), 19 of 20 in control | sign-off |
 
 The bench figures come from the bench runs in sign-off and are the
-same as those of runs 008 to 017, since the RTL has not changed since
-commit 09ff73c. Two engines (the half-rate variant, simulated outside
+same as those of runs 008 to 018, since the RTL has not changed since
+commit 09ff73c but for release 1.1's bit order, which moves no cycle. Two engines (the half-rate variant, simulated outside
 sign-off) give an iteration of 4,844 cycles, a latency of 48,591
 cycles and a codeword interval of 65,520 cycles
 ([runs/sim-two-engines.rst](runs/sim-two-engines.rst)).
@@ -155,7 +161,7 @@ The two releases are given in the table below.
 | | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Commit | ca6ca08 | RELEASE11 |
-| Run that signed it off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF_018 |
+| Run of its whole sign-off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF OPEN, mutant score open |
 | At the ports | information bit 32n+b in bit b of data word n | information bit 32n+b in bit 31-b of data word n; pins, timing budgets, throughput and latency as in 1.0 |
 | Layout | run 014's, rebuilt exactly | 1.0's with 52 pins moved and 38 nets rerouted on Metal1 to Metal5 and Via1 to Via4; no cell added, removed, resized or moved |
 | Built by | `make flow` (`build/flow/`) | `make eco` after `make flow` (`build/eco/`) |

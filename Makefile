@@ -66,7 +66,7 @@ ci: function eco-bench eco-bench-unpatched model-calendar flow floorplan-faults 
 signoff: flow flow-chains flow-reset-sim views eco eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
+	signoff run $(MSB_SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this

@@ -565,12 +565,12 @@ in a design of over 10,000 cells, as at a release, since they run on
 one core for over an hour at this size (``[decks] extra_rules = false``
 in ``signoff/scppm_dec.toml``). ``make drc-extra`` runs them once on
 the built layout, through sign-off's DRC check with a copy of the
-configuration that turns them on. On run 017's layout, outside
-continuous integration, three of its six decks finished with no marker
-(the latch-up rules LU.a, LU.d and LU.d1), and three did not finish
-within the run (179 front-end and device rules, LU.c and LU.c1, and 88
-metal, via and fill rules). Those are left to the chip's own DRC
-(runs/017-release-signoff.rst, section 5).
+configuration that turns them on, and ``make eco-drc-extra`` on release
+1.1's. On release 1.1's layout, outside continuous integration, four
+of the six decks finished with no marker: the latch-up rules LU.a, LU.d
+and LU.d1, and the 88 metal, via, fill and slot rules, which cover the
+layers that the ECO changed (runs/018-eco-msb-first.rst, section 9).
+DECKS_INTEGRATION
 
 10. Release 1.1
 ===============

@@ -100,7 +100,9 @@ final database. Its steps are the following:
    touched net is over the fanout limit;
 7. destroy the wires of the touched nets, end the incremental global
    route, route in detail, and repair antennas if any (none were found);
-8. count the nets whose wire signature changed, and write the database.
+8. stop if the number of instances changed, as an antenna diode would
+   change it, count the nets whose wire signature changed, and write
+   the database.
 
 The 20 mask pins went to the gate ``_1918_`` (8) and its twin
 ``_1919_`` (2), and to the inverter ``_1815_`` (4) and its buffers
@@ -116,7 +118,7 @@ with 0 router markers at the end. Of the script's log:
    eco: u_output/_1827_          A   from u_output/_1815_/Y                  (u_output/_0671_)
         to u_output/_1918_/Y                  (u_output/_0774_, 52.6 um from its driver)
    eco: 52 pins moved, 38 nets touched, 38 nets rerouted, 0 nets left idle
-   eco: 599016 instances, none added, moved or removed by this script
+   eco: 599016 instances before and after
 
 4. Frozen layout
 ================
@@ -218,6 +220,19 @@ loads, so u_output/_1833_/B2 needs a buffer``, so the guard was seen to
 fail once. Sign-off's electrical check then passed 28 of 28 items on
 the new layout (``--only electrical,frozen``).
 
+A CI dry run of commit ca3ad18, from a fresh clone with an empty HOME,
+stopped in release 1.0's own routed ECO stage with ``can't read
+"::env(ECO_DIR)"``: ``eco/eco.mk`` defined a make variable ECO_ENV,
+which replaced ``flow/flow.mk``'s variable of that name. This checkout
+had built release 1.0 before the ECO's make file existed, so it had not
+shown. The ECO's own make variables now take the prefix MSB_.
+
+The count of instances was added to the script after the whole
+sign-off; the script then wrote the same final DEF (SHA-256
+d41778d2...). A copy of the script that placed one fill cell before
+the count stopped with ``the database holds 599017 instances after the
+change, 599016 before``.
+
 The first timing run read the constraints without the built clock tree,
 so the port budgets were those of an ideal clock and the figures
 (setup -0.394 ns, hold -0.869 ns) were not sign-off's. Its check also
@@ -283,4 +298,31 @@ The other figures are given in the table below.
    power                 103.3 mW on test=workload, func, typical corner
    ===================== ==================================================
 
-EXTRA_DECKS
+9. The kit's extra DRC rules
+============================
+
+``make eco-drc-extra`` ran the kit's extra rules on the ECO layout
+through sign-off's DRC check, with a copy of release 1.1's
+configuration that turns them on, from 16:50, alone apart from the CI
+dry runs of section 7 and this record's editing (at most 28 GB in use of
+48). Sign-off splits the extra rules into six decks, each on one core,
+beside its main deck. Their state is given in the table below.
+
+.. table:: Extra DRC decks on release 1.1's layout
+
+   ====== ======================================== ==================== ==========
+   Deck   Rules                                    Ended                Markers
+   ====== ======================================== ==================== ==========
+   1      LU.a                                     17:16                0
+   2      LU.d                                     17:29                0
+   3      LU.d1                                    17:47                0
+   5      88 metal, via, fill and slot rules       17:48                0
+          (M1.c to M5.d, M1Fil to TM2Fil, V1.b1
+          to V4.c1, Slt)
+   0      179 front-end and device rules           DECK0_STATE          DECK0_MARKERS
+   4      LU.c and LU.c1                           DECK4_STATE          DECK4_MARKERS
+   ====== ======================================== ==================== ==========
+
+Deck 5, which did not finish on run 017's layout within 25 minutes,
+finished here in 18 minutes with no marker, so the metal and via
+layers that the ECO changed are clean under the extra rules. DECKS_TEXT

@@ -139,6 +139,7 @@ set wires_before {}
 foreach net [signal_nets] {
     dict set wires_before [$net getName] [wire_signature $net]
 }
+set instances_before [llength [$block getInsts]]
 
 # ---------------------------------------------------------------
 # Pin changes
@@ -275,9 +276,14 @@ foreach net [signal_nets] {
         lappend rerouted $name
     }
 }
+# An antenna diode would be a cell of its own, and the change would no
+# longer be metal-only.
 set instances [llength [$block getInsts]]
+if {$instances != $instances_before} {
+    error "eco: the database holds $instances instances after the change, $instances_before before"
+}
 puts "eco: $moved pins moved, [dict size $touched] nets touched, [llength $rerouted] nets rerouted, $idle nets left idle"
-puts "eco: $instances instances, none added, moved or removed by this script"
+puts "eco: $instances instances before and after"
 set channel [open $work_dir/rerouted.txt w]
 puts $channel [join [lsort $rerouted] \n]
 close $channel

@@ -160,7 +160,7 @@ The two releases are given in the table below.
 
 | | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Commit | ca6ca08 | RELEASE11 |
+| Commit | ca6ca08 | e5010bf |
 | Run of its whole sign-off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF OPEN, mutant score open |
 | At the ports | information bit 32n+b in bit b of data word n | information bit 32n+b in bit 31-b of data word n; pins, timing budgets, throughput and latency as in 1.0 |
 | Layout | run 014's, rebuilt exactly | 1.0's with 52 pins moved and 38 nets rerouted on Metal1 to Metal5 and Via1 to Via4; no cell added, removed, resized or moved |
@@ -212,7 +212,10 @@ netlist, the scan chain checks and integrity simulation, and the
 four-state reset simulation. The ECO of release 1.1 follows, with its
 timing in every mode, the route check, the equivalence proof, the
 chain checks and the reset simulation on the ECO layout. `.ci/run`
-installs what it needs and runs `make ci`. CI_DRY_RUN
+installs what it needs and runs `make ci`. On a fresh clone of commit
+e5010bf with an empty HOME it passed in 40 minutes, with the kit's
+extra DRC rules running beside it, and rebuilt release 1.0's final DEF
+(SHA-256 c85e2ab7...) and release 1.1's (d41778d2...) byte for byte.
 
     make signoff SIGNOFF_ARGS=--record
 
@@ -223,12 +226,13 @@ of release 1.1 into `build/signoff/eco_full/`, one after the other.
 `--record` writes their figures into `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars. Its time depends on
 what else the machine runs. On a machine of 15 cores and 48 GB with
-nothing else running, release 1.0's flow from scratch took 28 minutes
-at 8 threads and its checks and views about 15 more (this commit's
-build), the ECO and its checks about 10 minutes, and a whole sign-off
-of one release 65 to 75 minutes (a clean-checkout `make signoff` of
-commit 22fa127, 65 minutes in all for release 1.0, and run 018).
-Run 017 took 2 h 7 min because other jobs shared the machine. Each
+nothing else running, release 1.0's flow from an empty build took 28
+minutes at 8 threads with its chain and reset checks, the ECO with its
+timing and checks about 10 minutes, both sets of views a few minutes,
+and the whole sign-off of release 1.1 41 minutes (run 018), so the
+target takes about two hours there. It was not run end to end in one
+call for run 018. Run 017, one release, took 2 h 7 min because other
+jobs shared the machine. Each
 whole sign-off needs about 31 GB of memory at its DRC and LVS steps; a
 first clean run was ended by the out-of-memory killer there while other
 large jobs ran beside it, so it should run alone. The build takes about

@@ -160,7 +160,7 @@ The two releases are given in the table below.
 
 | | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Commit | ca6ca08 | e5010bf |
+| Commit | ca6ca08 | 494693e |
 | Run of its whole sign-off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF OPEN, mutant score open |
 | At the ports | information bit 32n+b in bit b of data word n | information bit 32n+b in bit 31-b of data word n; pins, timing budgets, throughput and latency as in 1.0 |
 | Layout | run 014's, rebuilt exactly | 1.0's with 52 pins moved and 38 nets rerouted on Metal1 to Metal5 and Via1 to Via4; no cell added, removed, resized or moved |

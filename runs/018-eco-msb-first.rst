@@ -225,7 +225,11 @@ stopped in release 1.0's own routed ECO stage with ``can't read
 "::env(ECO_DIR)"``: ``eco/eco.mk`` defined a make variable ECO_ENV,
 which replaced ``flow/flow.mk``'s variable of that name. This checkout
 had built release 1.0 before the ECO's make file existed, so it had not
-shown. The ECO's own make variables now take the prefix MSB_.
+shown. The ECO's own make variables now take the prefix ``MSB_``.
+CI dry runs of commits e5010bf and 494693e, each from a fresh clone
+with an empty HOME, then passed in 2,394 s and 2,537 s, and each
+rebuilt release 1.0's final DEF (SHA-256 c85e2ab7...) and release
+1.1's (d41778d2...) byte for byte.
 
 The count of instances was added to the script after the whole
 sign-off; the script then wrote the same final DEF (SHA-256
@@ -301,28 +305,43 @@ The other figures are given in the table below.
 9. The kit's extra DRC rules
 ============================
 
-``make eco-drc-extra`` ran the kit's extra rules on the ECO layout
-through sign-off's DRC check, with a copy of release 1.1's
-configuration that turns them on, from 16:50, alone apart from the CI
-dry runs of section 7 and this record's editing (at most 28 GB in use of
-48). Sign-off splits the extra rules into six decks, each on one core,
-beside its main deck. Their state is given in the table below.
+The kit's extra rules ran twice on the ECO layout (final DEF
+d41778d2...) through sign-off's DRC check, with a copy of release 1.1's
+configuration that turns them on (``make eco-drc-extra``, or the same
+``signoff run ... --only drc`` on the copy). Sign-off splits the extra
+rules into six decks, each on one core, four at a time, beside the
+parts of its main deck. Neither the decks nor sign-off print progress
+within a deck, so a deck that has not ended can only be given by its
+time.
+
+The first run started at 16:50 on an earlier machine of the same size,
+beside the CI dry runs of section 7 (at most 28 GB in use of 48). It
+ended at 19:10 with that machine, with deck 0 still running. The second
+run started at 20:15 on a new machine, on a GDS streamed by a fresh
+build of commit 27ec5d0 (SHA-256 d96a98aa...), alone until 20:27 and
+then beside run 019's ``make signoff``, which held the other half of
+the memory and more, with a swap file of 32 GB taking the rest. Its
+decks started at 20:18. Their state is given in the table below.
 
 .. table:: Extra DRC decks on release 1.1's layout
 
-   ====== ======================================== ==================== ==========
-   Deck   Rules                                    Ended                Markers
-   ====== ======================================== ==================== ==========
-   1      LU.a                                     17:16                0
-   2      LU.d                                     17:29                0
-   3      LU.d1                                    17:47                0
-   5      88 metal, via, fill and slot rules       17:48                0
+   ====== ======================================== ============= ================= =======
+   Deck   Rules                                    First run     Second run        Markers
+   ====== ======================================== ============= ================= =======
+   1      LU.a                                     17:16         20:35 (18 min)    0
+   2      LU.d                                     17:29         20:46 (28 min)    0
+   3      LU.d1                                    17:47         21:00 (25 min)    0
+   5      88 metal, via, fill and slot rules       17:48         21:02 (16 min)    0
           (M1.c to M5.d, M1Fil to TM2Fil, V1.b1
           to V4.c1, Slt)
-   0      179 front-end and device rules           DECK0_STATE          DECK0_MARKERS
-   4      LU.c and LU.c1                           DECK4_STATE          DECK4_MARKERS
-   ====== ======================================== ==================== ==========
+   4      LU.c and LU.c1                           19:04         DECK4_STATE
+          (2 h 14 min)
+   0      179 front-end and device rules           not ended     DECK0_STATE
+                                                   after 2 h 20
+                                                   min
+   ====== ======================================== ============= ================= =======
 
-Deck 5, which did not finish on run 017's layout within 25 minutes,
-finished here in 18 minutes with no marker, so the metal and via
-layers that the ECO changed are clean under the extra rules. DECKS_TEXT
+The main deck's parts in the second run (wells, front end and back
+end) ended between 21:17 and 21:30 with no marker. Deck 5, which did
+not finish on run 017's layout within 25 minutes, covers the metal and
+via layers that the ECO changed, and is clean in both runs. DECKS_TEXT

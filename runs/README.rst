@@ -41,6 +41,7 @@ macros in um2, without fill.
    016   016-mutant-survivors     bench, mutants    none     none      none     none         none   none
    017   017-release-signoff      GDS, clean        +0.066   0.000     +0.088   7            0      4,302,941
    018   018-eco-msb-first        ECO on 017, GDS   +0.066   0.000     +0.088   none         0      4,302,941
+   019   019-release-signoff-both both, GDS, clean  +0.066   0.000     +0.088   7            0      4,302,941
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -60,6 +61,9 @@ own checks, the views and the whole sign-off. It is the release run of
 release 1.0. Run 018 is release 1.1, a metal-only ECO on run 017's
 layout that moved 52 pins and rerouted 38 nets with no global-route
 overflow, timed on OpenROAD's extraction at sign-off's corner loads.
+Run 019 rebuilt both releases from a clean checkout of commit 27ec5d0
+with one ``make signoff`` call, exactly, and ran both whole sign-offs;
+its figures are those of runs 017 and 018.
 Hold before the tree is shown as the placement left it, since it is
 repaired after the tree.
 

@@ -32,7 +32,11 @@ rerouted), and only the mutant score stays open in
 [signoff/pending](signoff/pending). Release 1.0's (run 017, from a
 clean checkout of commit ca6ca08 with `make signoff`) ended the same
 way on the layout that this commit's flow still rebuilds byte for byte.
-Neither release is therefore **signed off**. The reports' lines are in
+A clean checkout of commit 27ec5d0 then rebuilt both layouts byte for
+byte and ran both whole sign-offs in one `make signoff` call, with the
+same verdicts and figures (run 019). Neither release is therefore
+**signed off**. The reports' lines are in
+[runs/019-release-signoff-both.rst](runs/019-release-signoff-both.rst),
 [runs/018-eco-msb-first.rst](runs/018-eco-msb-first.rst) and
 [runs/017-release-signoff.rst](runs/017-release-signoff.rst), and their
 main figures in [runs/signoff.csv](runs/signoff.csv).
@@ -161,7 +165,7 @@ The two releases are given in the table below.
 | | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Commit | ca6ca08 | 494693e |
-| Run of its whole sign-off | 017, SIGNOFF OPEN, mutant score open | 018, SIGNOFF OPEN, mutant score open |
+| Run of its whole sign-off | 017 and 019, SIGNOFF OPEN, mutant score open | 018 and 019, SIGNOFF OPEN, mutant score open |
 | At the ports | information bit 32n+b in bit b of data word n | information bit 32n+b in bit 31-b of data word n; pins, timing budgets, throughput and latency as in 1.0 |
 | Layout | run 014's, rebuilt exactly | 1.0's with 52 pins moved and 38 nets rerouted on Metal1 to Metal5 and Via1 to Via4; no cell added, removed, resized or moved |
 | Built by | `make flow` (`build/flow/`) | `make eco` after `make flow` (`build/eco/`) |
@@ -213,9 +217,10 @@ four-state reset simulation. The ECO of release 1.1 follows, with its
 timing in every mode, the route check, the equivalence proof, the
 chain checks and the reset simulation on the ECO layout. `.ci/run`
 installs what it needs and runs `make ci`. On a fresh clone of commit
-e5010bf with an empty HOME it passed in 40 minutes, with the kit's
-extra DRC rules running beside it, and rebuilt release 1.0's final DEF
-(SHA-256 c85e2ab7...) and release 1.1's (d41778d2...) byte for byte.
+494693e with an empty HOME it passed in 42 minutes (2,537 s), with the
+kit's extra DRC rules running beside it, and rebuilt release 1.0's
+final DEF (SHA-256 c85e2ab7...) and release 1.1's (d41778d2...) byte
+for byte (run 018, section 7).
 
     make signoff SIGNOFF_ARGS=--record
 
@@ -225,17 +230,19 @@ runs the whole sign-off of release 1.0 into `build/signoff/full/` and
 of release 1.1 into `build/signoff/eco_full/`, one after the other.
 `--record` writes their figures into `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars. Its time depends on
-what else the machine runs. On a machine of 15 cores and 48 GB with
-nothing else running, release 1.0's flow from an empty build took 28
-minutes at 8 threads with its chain and reset checks, the ECO with its
-timing and checks about 10 minutes, both sets of views a few minutes,
-and the whole sign-off of release 1.1 41 minutes (run 018), so the
-target takes about two hours there. It was not run end to end in one
-call for run 018. Run 017, one release, took 2 h 7 min because other
-jobs shared the machine. Each
-whole sign-off needs about 31 GB of memory at its DRC and LVS steps; a
-first clean run was ended by the out-of-memory killer there while other
-large jobs ran beside it, so it should run alone. The build takes about
+the machine and on what else runs on it. On a clean checkout of commit
+27ec5d0, on a machine of 15 cores and 48 GB, it took 1 h 37 min (5,816
+s, run 019): release 1.0 to GDS with its own checks and views 21
+minutes at the flow's 8 threads, release 1.1's ECO with its checks and
+views 10 minutes, and the two whole sign-offs 33 and 32 minutes. The
+kit's extra DRC rules ran beside it all the while, so the machine was
+loaded. Runs of the same target on other machines of this size took 65
+minutes for release 1.0 alone with nothing else running (commit
+22fa127) and 2 h 7 min with other jobs beside it (run 017). Each whole
+sign-off needs about 31 GB of memory at its DRC and LVS steps; a first
+clean run was ended by the out-of-memory killer there while other large
+jobs ran beside it, so it should run alone, or with swap beside other
+large jobs (run 019 used a swap file of 32 GB, made on the machine). The build takes about
 15 GB of disk with both sign-offs, and `build/` may be a link to a
 larger disk. `make pin-table` writes the pin table of the integration
 notes from the final DEF, and `make power-sources` the IR feed points

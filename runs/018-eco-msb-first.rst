@@ -319,9 +319,12 @@ beside the CI dry runs of section 7 (at most 28 GB in use of 48). It
 ended at 19:10 with that machine, with deck 0 still running. The second
 run started at 20:15 on a new machine, on a GDS streamed by a fresh
 build of commit 27ec5d0 (SHA-256 d96a98aa...), alone until 20:27 and
-then beside run 019's ``make signoff``, which held the other half of
-the memory and more, with a swap file of 32 GB taking the rest. Its
-decks started at 20:18. Their state is given in the table below.
+then beside run 019's ``make signoff`` (to 22:04) and a CI dry run
+(22:08 to 22:42). At the whole sign-offs' DRC and LVS steps the two
+needed more than the 48 GB of memory, and a swap file of 32 GB, made
+on the machine for these runs, held 13 to 15 GB, at 22:05 about 10 GB
+of it the two long decks' own; they ran on at nearly a full core each.
+The decks started at 20:18. Their state is given in the table below.
 
 .. table:: Extra DRC decks on release 1.1's layout
 
@@ -334,8 +337,8 @@ decks started at 20:18. Their state is given in the table below.
    5      88 metal, via, fill and slot rules       17:48         21:02 (16 min)    0
           (M1.c to M5.d, M1Fil to TM2Fil, V1.b1
           to V4.c1, Slt)
-   4      LU.c and LU.c1                           19:04         DECK4_STATE
-          (2 h 14 min)
+   4      LU.c and LU.c1                           19:04         22:32 (4 h 15     0
+                                                   (2 h 14 min)  min)
    0      179 front-end and device rules           not ended     DECK0_STATE
                                                    after 2 h 20
                                                    min

@@ -155,3 +155,12 @@ both releases but where a column says otherwise.
    synthesis     132,017 cells                        131,681 cells (patched copy; the
                                                       layout keeps 1.0's cells)
    ============= ==================================== ====================================
+
+5. Continuous integration
+=========================
+
+``.ci/run`` then ran on a fresh clone of commit 2e57d1d, which adds
+this record, with an empty HOME, from 22:08:16 on the same machine,
+beside the two extra DRC decks still running. It passed (exit status
+0) in 2,028 s (34 min) and rebuilt both final DEFs with the sums of
+section 2 (c85e2ab7... and d41778d2...).

@@ -217,10 +217,12 @@ four-state reset simulation. The ECO of release 1.1 follows, with its
 timing in every mode, the route check, the equivalence proof, the
 chain checks and the reset simulation on the ECO layout. `.ci/run`
 installs what it needs and runs `make ci`. On a fresh clone of commit
-494693e with an empty HOME it passed in 42 minutes (2,537 s), with the
-kit's extra DRC rules running beside it, and rebuilt release 1.0's
-final DEF (SHA-256 c85e2ab7...) and release 1.1's (d41778d2...) byte
-for byte (run 018, section 7).
+2e57d1d with an empty HOME it passed in 34 minutes (2,028 s) on a
+machine of 15 cores and 48 GB, with two of the kit's extra DRC decks
+running beside it, and rebuilt release 1.0's final DEF (SHA-256
+c85e2ab7...) and release 1.1's (d41778d2...) byte for byte (run 019,
+section 5). On an earlier machine of the same size, the same run of
+commit 494693e took 42 minutes (run 018, section 7).
 
     make signoff SIGNOFF_ARGS=--record
 

@@ -566,11 +566,18 @@ one core for over an hour at this size (``[decks] extra_rules = false``
 in ``signoff/scppm_dec.toml``). ``make drc-extra`` runs them once on
 the built layout, through sign-off's DRC check with a copy of the
 configuration that turns them on, and ``make eco-drc-extra`` on release
-1.1's. On release 1.1's layout, outside continuous integration, four
-of the six decks finished with no marker: the latch-up rules LU.a, LU.d
+1.1's. On release 1.1's layout, outside continuous integration, a
+first run ended four of the six decks with no marker: the latch-up rules LU.a, LU.d
 and LU.d1, and the 88 metal, via, fill and slot rules, which cover the
 layers that the ECO changed (runs/018-eco-msb-first.rst, section 9).
-DECKS_INTEGRATION
+A second run on release 1.1's layout ran every deck to its end: the
+latch-up rules LU.c and LU.c1 in 2 h 15 min and the 179 front-end and
+device rules in 2 h 43 min, with no marker, and sign-off's DRC check
+with the extra rules on passed with 862 rules. Release 1.0's layout
+differs from release 1.1's only in the wires of 38 nets on Metal1 to
+Metal5 and Via1 to Via4. On release 1.0's own GDS three of the decks
+did not finish (run 017), so a chip that takes release 1.0 should run
+the extra rules over the block's area itself.
 
 10. Release 1.1
 ===============

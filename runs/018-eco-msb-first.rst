@@ -337,14 +337,31 @@ The decks started at 20:18. Their state is given in the table below.
    5      88 metal, via, fill and slot rules       17:48         21:02 (16 min)    0
           (M1.c to M5.d, M1Fil to TM2Fil, V1.b1
           to V4.c1, Slt)
-   4      LU.c and LU.c1                           19:04         22:32 (4 h 15     0
+   4      LU.c and LU.c1                           19:04         22:32 (2 h 15     0
                                                    (2 h 14 min)  min)
-   0      179 front-end and device rules           not ended     DECK0_STATE
-                                                   after 2 h 20
+   0      179 front-end and device rules           not ended     23:01 (2 h 43     0
+                                                   after 2 h 20  min)
                                                    min
    ====== ======================================== ============= ================= =======
 
 The main deck's parts in the second run (wells, front end and back
 end) ended between 21:17 and 21:30 with no marker. Deck 5, which did
 not finish on run 017's layout within 25 minutes, covers the metal and
-via layers that the ECO changed, and is clean in both runs. DECKS_TEXT
+via layers that the ECO changed, and is clean in both runs.
+
+In the second run every deck ran to its end: deck 0, the 179 front-end
+and device rules, ended at 23:01 after 9,807 s (2 h 43 min), and deck
+4 after 8,072 s, each as the deck's own log gives it. Sign-off's DRC
+check then passed, as below, so all of the kit's rules but density
+(the main deck's 590 and the extra 272) found no marker on release
+1.1's layout, and none needed a fix by the ECO script. Density is left
+to the chip's fill (doc/integration.rst, section 9).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10232 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+           RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck pass ran 862 KLayout rules; markers in build/signoff/eco_drc_extra/drc
+   SIGNOFF PARTIAL scppm_dec_eco (not signed off): 1 passed; not run: ...

@@ -55,7 +55,7 @@ route checks read setup within 1 ps of sign-off's.
 | Hold, every mode, fast corner | >= 0, 0.05 ns uncertainty | +0.088 ns | sign-off |
 | Slew, capacitance, fanout, port buffers | no violation | 28 of 28 items pass | sign-off |
 | Static IR drop, each rail | <= 3% | VDD 0.05%, VSS 0.13% | sign-off, fed at an assumed TopMetal2 grid (doc/integration.rst) |
-| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules; LVS of 599,016 instances, 155,556 nets, 261 ports); extra rules: EXTRA_RULES; density fails without fill, left to the chip | sign-off, `make eco-drc-extra` |
+| DRC (kit deck, no waiver), LVS, antennas | clean | clean (590 rules; LVS of 599,016 instances, 155,556 nets, 261 ports); extra rules: all 272 in six decks with no marker on release 1.1's layout (sign-off's DRC check with them on, 862 rules, run 018, section 9); density fails without fill, left to the chip | sign-off, `make eco-drc-extra` |
 | Router markers, opens, shorts | 0 | 0 | sign-off, scripts/check_route.py |
 | Clock-domain crossings | every crossing listed and checked | 9 of 9 items pass | sign-off |
 | Equivalence, final netlist to RTL | proved | proved against the patched RTL (sign-off equiv and rtl, the flow's equivalence proof); 1.0: proved against its RTL | sign-off, flow |
@@ -124,7 +124,9 @@ run but the mutant score. The layout rebuilds exactly from a clean
 checkout at the pinned thread count (runs 014 and 017 have the same
 final DEF, and this commit's flow gives it again). Release 1.1's ECO,
 its equivalence proof against the patched RTL, its frozen check and
-its views are closed as well (run 018).
+its views are closed as well (run 018), and one `make signoff` from a
+clean checkout rebuilt both releases exactly and ran both whole
+sign-offs to the same verdicts (run 019).
 
 Open: the mutant score, 70% of 30 against 85%. Each of the nine
 survivors was traced cycle by cycle on all eleven bench runs, and none
@@ -147,10 +149,16 @@ coverage misses.
 Not checked by sign-off: the kit's extra DRC rules (left out by
 `[decks] extra_rules = false`, as at a release of this size) and metal
 density, since the flow inserts no metal fill and leaves it to the
-chip. `make drc-extra` ran the extra rules once on run 017's layout:
-three of their six decks finished clean and three did not finish, so
-those rules are unchecked
-([runs/017-release-signoff.rst](runs/017-release-signoff.rst), section
+chip. `make eco-drc-extra` ran sign-off's DRC check with the extra
+rules on release 1.1's layout, and it passed: all six of their decks
+ran to the end with no marker, the longest, 179 front-end and device
+rules, in 2 h 43 min
+([runs/018-eco-msb-first.rst](runs/018-eco-msb-first.rst), section
+9). Release 1.0's layout differs from it only in Metal1 to Metal5 and
+Via1 to Via4 of 38 nets, which the main deck and the extra metal and
+via rules checked there; the extra rules were not run to the end on
+release 1.0's own GDS (three of six decks did not finish on run 017's,
+[runs/017-release-signoff.rst](runs/017-release-signoff.rst), section
 5). The density deck, run once outside sign-off, found every layer
 below its minimum without fill (doc/integration.rst, section 9). The
 SRAM clock pin of slot macro 5 leads the registers by only 0.47 ns,

@@ -164,3 +164,8 @@ this record, with an empty HOME, from 22:08:16 on the same machine,
 beside the two extra DRC decks still running. It passed (exit status
 0) in 2,028 s (34 min) and rebuilt both final DEFs with the sums of
 section 2 (c85e2ab7... and d41778d2...).
+
+The same ran again on a fresh clone of commit a443a01, which adds the
+extra DRC results to the records, from 23:31 with nothing else running:
+it passed in 2,008 s (33 min) and rebuilt both final DEFs with the same
+sums.

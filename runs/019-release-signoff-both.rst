@@ -166,6 +166,6 @@ beside the two extra DRC decks still running. It passed (exit status
 section 2 (c85e2ab7... and d41778d2...).
 
 The same ran again on a fresh clone of commit a443a01, which adds the
-extra DRC results to the records, from 23:31 with nothing else running:
+extra DRC results to the records, from 23:25 with nothing else running:
 it passed in 2,008 s (33 min) and rebuilt both final DEFs with the same
 sums.

@@ -180,7 +180,7 @@ eco-checks``), with the results below.
 - Route check: 0 router markers, 0 unrouted nets, 0 supply pins off
   their nets, no name clashes, no unconstrained endpoints; setup +0.066
   ns at the slow corner and hold +0.088 ns at the fast one.
-- Equivalence: eqcheck proved the ECO's final netlist equal to the
+- Equivalence: the flow's equivalence proof found the ECO's final netlist equal to the
   patched RTL (exit 0).
 - Chains: the chain check and the chain-integrity simulation passed on
   the ECO netlist, 16 chains and 24,141 stages, and the copy with two
@@ -363,5 +363,7 @@ to the chip's fill (doc/integration.rst, section 9).
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
-   deck pass ran 862 KLayout rules; markers in build/signoff/eco_drc_extra/drc
    SIGNOFF PARTIAL scppm_dec_eco (not signed off): 1 passed; not run: ...
+
+   report.json, check drc, item deck:
+   pass  ran 862 KLayout rules; markers in build/signoff/eco_drc_extra/drc

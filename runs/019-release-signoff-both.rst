@@ -27,8 +27,9 @@ earlier build of the same commit (runs/018-eco-msb-first.rst, section
 9), from 20:15 to the end of this run. Both together needed more than
 the 48 GB of memory at the whole sign-offs' DRC and LVS steps: a swap
 file of 32 GB, made on the machine for these runs and not part of the
-project, held 13 to 15 GB in the readings taken from 21:17 to 22:05, and no process was stopped. The times below
-are therefore those of a loaded machine.
+project, held 13 to 15 GB in the readings taken from 21:17 to 22:05, and no
+process was stopped. The times below are therefore those of a loaded
+machine.
 
 .. table:: Steps of the run
 
@@ -71,7 +72,7 @@ below.
    route       release 1.0 and release 1.1: 0 router markers, 0
                unrouted nets; setup worst 0.066 ns (func, slow), hold
                worst 0.088 ns (func, fast); 9 passed, 0 failed
-   equivalence eqcheck exit 0, release 1.0 against its RTL and release
+   equivalence proved (exit 0), release 1.0 against its RTL and release
                1.1 against the patched RTL
    chains      CHAIN PASS: 16 chains, 24141 stages, on both layouts;
                the copy with two stages swapped fails in one chain

@@ -154,10 +154,9 @@ rules on release 1.1's layout, and it passed: all six of their decks
 ran to the end with no marker, the longest, 179 front-end and device
 rules, in 2 h 43 min
 ([runs/018-eco-msb-first.rst](runs/018-eco-msb-first.rst), section
-9). Release 1.0's layout differs from it only in Metal1 to Metal5 and
-Via1 to Via4 of 38 nets, which the main deck and the extra metal and
-via rules checked there; the extra rules were not run to the end on
-release 1.0's own GDS (three of six decks did not finish on run 017's,
+9). Release 1.0's layout differs from it only in the wires of 38 nets
+on Metal1 to Metal5 and Via1 to Via4, but the extra rules were not run
+to the end on release 1.0's own GDS (three of six decks did not finish on run 017's,
 [runs/017-release-signoff.rst](runs/017-release-signoff.rst), section
 5). The density deck, run once outside sign-off, found every layer
 below its minimum without fill (doc/integration.rst, section 9). The
@@ -246,14 +245,13 @@ s, run 019): release 1.0 to GDS with its own checks and views 21
 minutes at the flow's 8 threads, release 1.1's ECO with its checks and
 views 10 minutes, and the two whole sign-offs 33 and 32 minutes. The
 kit's extra DRC rules ran beside it all the while, so the machine was
-loaded. Runs of the same target on other machines of this size took 65
-minutes for release 1.0 alone with nothing else running (commit
-22fa127) and 2 h 7 min with other jobs beside it (run 017). Each whole
-sign-off needs about 31 GB of memory at its DRC and LVS steps; a first
-clean run was ended by the out-of-memory killer there while other large
-jobs ran beside it, so it should run alone, or with swap beside other
-large jobs (run 019 used a swap file of 32 GB, made on the machine). The build takes about
-15 GB of disk with both sign-offs, and `build/` may be a link to a
+loaded. On an earlier machine of the same size, the target took 2 h 7
+min for release 1.0 alone with other jobs beside it (run 017). Each
+whole sign-off needs about 31 GB of memory at its DRC and LVS steps; a
+first clean run was ended by the out-of-memory killer there while other
+large jobs ran beside it, so it should run alone, or with swap beside
+other large jobs (run 019 used a swap file of 32 GB, made on the
+machine). The build takes about 15 GB of disk with both sign-offs, and `build/` may be a link to a
 larger disk. `make pin-table` writes the pin table of the integration
 notes from the final DEF, and `make power-sources` the IR feed points
 of the assumed chip grid. `make drc-extra` and `make eco-drc-extra` run

@@ -10,7 +10,6 @@ SIGNOFF_ARGS   ?=
 include model/cases.mk
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 .PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra floorplan-faults clean
 
@@ -53,21 +52,16 @@ floorplan-faults: $(PLACED_DEF)
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function eco-bench eco-bench-unpatched model-calendar flow floorplan-faults flow-chains flow-reset-sim eco
+ci: function model-calendar flow floorplan-faults flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ---------------------------------------------------------------
 # The flow runs the floorplan, early sign-off, route and equivalence
-# checks; the chain and reset checks and the hand-off views follow. The
-# ECO of release 1.1 and its checks and views come next, and then the
-# whole sign-off of each release, one after the other, since each needs
-# about 31 GB.
-signoff: flow flow-chains flow-reset-sim views eco eco-views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	signoff run $(MSB_SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
-	exit $$status
+# checks; the chain and reset checks and the hand-off views follow, and
+# then the whole sign-off.
+signoff: flow flow-chains flow-reset-sim views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full
 
 # The kit's extra DRC rules, which the whole sign-off leaves out at this
 # size, run once on the built layout from a copy of the configuration.

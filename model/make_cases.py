@@ -116,7 +116,7 @@ def decode_config(case, config_name, codewords):
         output, iterations, passed = model.decode_codeword(
             counts, settings["scale"], settings["limit"], settings["early"], settings["engines"])
         words.extend(output)
-        errors = sum(((output[k // 32] >> (k % 32)) & 1) != bit
+        errors = sum(((output[k // 32] >> (31 - k % 32)) & 1) != bit
                      for k, bit in enumerate(codewords[index][0]))
         results.append((iterations, passed, errors))
     return words, results

@@ -754,14 +754,14 @@ def decode_codeword(counts, scale, limit, early_stop, engines, trace=None):
 
 
 def output_words(u, passed, iterations):
-    """78 data words and the status word, sequence number and framing bit 0."""
+    """78 data words, first bit at bit 31, and the status word, sequence number and framing bit 0."""
     words = []
     for n in range(DATA_WORDS):
         word = 0
         for b in range(32):
             k = 32 * n + b
             if k < INFO_BITS:
-                word |= u[k] << b
+                word |= u[k] << (31 - b)
         words.append(word)
     words.append(int(passed) | iterations << 4)
     return words

@@ -112,6 +112,11 @@ module dec_sink
     if (expected.size() == 0)
       bench_fail($sformatf("unexpected word 0x%08h (last %b)", dec_data, dec_last));
     want = expected.pop_front();
+
+    // Zero tail of word 77
+    if (word_index == WORDS_PER_CODEWORD - 2 && !dec_last && dec_data[9:0] !== '0)
+      bench_fail($sformatf("%s word %0d: got 0x%08h, bits 9 to 0 must be zero",
+                           label[0], word_index, dec_data));
     if (dec_last !== want.last || dec_data !== want.data)
       bench_fail($sformatf("%s word %0d: got 0x%08h last %b, expected 0x%08h last %b",
                            label[0], word_index, dec_data, dec_last, want.data, want.last));

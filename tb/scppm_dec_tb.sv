@@ -435,8 +435,8 @@ module scppm_dec_tb;
       if (status[31:16] != 0 || status[15:8] != 0 || status[3:1] != 0
           || status[7:4] == 0 || status[7:4] > 10)
         bench_fail($sformatf("%s: status word %0d is 0x%08h", path, n, status));
-      if (expect_memory[base + n * WORDS_PER_CODEWORD + 77][31:22] != 0)
-        bench_fail($sformatf("%s: data word 77 of codeword %0d is wider than 22 bits", path, n));
+      if (expect_memory[base + n * WORDS_PER_CODEWORD + 77][9:0] != 0)
+        bench_fail($sformatf("%s: data word 77 of codeword %0d has bits 9 to 0 set", path, n));
     end
     set_loaded[set] = 1;
   endtask

@@ -36,6 +36,8 @@ slot_ready is low in the following cases:
   release while ahb_hclk runs, section 5.2);
 - at beat 1 while both slot buffers are busy;
 - at beat 1 while CTRL.RX_ENABLE is 0 in the core;
+- at beat 1 while a memory test is pending, and throughout a memory
+  test (section 4.4);
 - for at most three cycles after each accepted beat, while the beat is
   written into the slot store.
 
@@ -167,7 +169,15 @@ return zero, and writes to them are ignored.
    0x020   CODEWORDS       RO     0x0000_0000  codewords sent
    0x024   CRC_FAILS       RO     0x0000_0000  codewords sent with a failed CRC
    0x028   FRAMING_ERRORS  RO     0x0000_0000  framing errors
+   0x02C   MBIST_CTRL      RW     0x0000_0000  memory test start and check, section 4.4
+   0x030   MBIST_STATUS    RO     0x0000_0000  memory test state and fail map
+   0x034   MBIST_FAIL      RO     0x0000_0000  first failure of the memory test
+   0x038   REVISION        RO     0x0002_0000  bits 23:16 major, 15:8 minor revision
    ======= =============== ====== ============ ==================================
+
+REVISION reads 0x0002_0000 in release 2.0. Releases 1.0 and 1.1 have no
+register at 0x038 and read zero there, so firmware finds the memory
+test by a non-zero REVISION.
 
 Unused bits of RW registers read as zero. ITER_LIMIT reads back the
 value written, and the decoder reads 0 as 1 and values above 10 as 10.
@@ -187,6 +197,8 @@ reset.
    0        CORE_ALIVE, the core is out of reset
    1        CONFIG_TAKEN, the core has taken a configuration word
    2        DECODING, a codeword is being decoded or sent
+   5        RECEIVING, beat 1 of a codeword has been accepted and its
+            last beat has not
    4:3      busy flags of slot buffers 1 and 0
    11:8     iterations of the last codeword sent
    12       CRC result of the last codeword sent
@@ -205,6 +217,82 @@ INT_STATUS bit 0 is set when CODEWORDS changes, bit 1 when CRC_FAILS
 changes and bit 2 when FRAMING_ERRORS changes, as the fabric sees the
 counters. A write of 1 clears a bit. ahb_irq is high while
 INT_STATUS & INT_ENABLE is not zero.
+
+4.4 Memory test
+---------------
+
+The memory test of the ten SRAMs (specification, section 16) is
+started through MBIST_CTRL and read through MBIST_STATUS and
+MBIST_FAIL. Its fields are given in the tables below.
+
+.. table:: MBIST_CTRL
+
+   ======== ====== ==============================================================
+   Bits     Access Content
+   ======== ====== ==============================================================
+   0        W      START, write 1 to request a test; reads 0
+   1        RW     CHECK, run the comparator check of one collar
+   5:4      RO     SEQ, count of START writes since the fabric reset, modulo 4
+   12:8     RW     CHECK_MACRO, collar number for CHECK (0 to 13)
+   ======== ====== ==============================================================
+
+A write with START set sends CHECK and CHECK_MACRO as written in the
+same transfer, with the configuration word, to the core. The core takes
+the start in order after every earlier write of CTRL.
+
+.. table:: MBIST_STATUS
+
+   ======== ==============================================================
+   Bits     Content
+   ======== ==============================================================
+   0        RUNNING, a test runs
+   1        DONE, the last test taken has ended
+   2        FAIL, a collar failed in the last test
+   3        REFUSED, the last start taken was refused
+   4        PENDING, a start is held until the decoder drains
+   9:8      TAKEN_SEQ, start sequence of the last configuration word that
+            the core has loaded
+   29:16    fail map, bit 16 + n for collar n (S0 to S5, L0A to L3A,
+            L0B to L3B)
+   ======== ==============================================================
+
+.. table:: MBIST_FAIL
+
+   ======== ==============================================================
+   Bits     Content
+   ======== ==============================================================
+   8:0      address of the first failing read
+   14:12    element (0 to 6)
+   15       background, 0 solid, 1 checkerboard
+   16       pass, 0 port A, 1 port B
+   27:24    collar number
+   31       valid, a failure has been recorded
+   ======== ==============================================================
+
+A start that the core takes clears DONE, FAIL, REFUSED, the fail map
+and MBIST_FAIL, and then sets REFUSED if the start's configuration
+word has RX_ENABLE set or CHECK with CHECK_MACRO above 13, and PENDING
+otherwise. PENDING changes to RUNNING in the cycle after the codeword
+in reception, the codewords in decoding and the output have drained.
+RUNNING lasts 24,683 core cycles (189.9 us at 130 MHz) for a whole test
+and 524 cycles for a comparator check. At the end RUNNING falls and
+DONE rises in the same status word, with FAIL, the fail map and
+MBIST_FAIL final. The fabric sees each change within 1 us.
+
+A start is taken when TAKEN_SEQ equals MBIST_CTRL.SEQ. Firmware writes
+START, reads SEQ, and polls MBIST_STATUS until TAKEN_SEQ equals it and
+DONE or REFUSED is set. If TAKEN_SEQ equals SEQ with none of RUNNING,
+PENDING, DONE and REFUSED set, the start was dropped by a core reset.
+
+A whole test passes when DONE is set and FAIL is clear. The arrays then
+hold zeros, both slot buffers are free, and the next codeword is decoded
+exactly as after a core reset.
+
+The comparator check (CHECK set) runs only the selected collar with its
+expected data inverted. It passes when DONE and FAIL are set, the fail
+map holds only the selected collar, and MBIST_FAIL reads ``0x8000_9000 | collar << 24 | pass << 16``, that is
+element 1, the checkerboard background, the collar's pass (1 for L0B to
+L3B) and address 0.
 
 5. Resets
 =========
@@ -243,6 +331,25 @@ While the fabric is in reset the core keeps its settings. If the core
 leaves its own reset while the fabric is in reset, it starts with the
 register defaults.
 
+5.3 Resets and the memory test
+------------------------------
+
+A core reset in mid-test stops the test at once, and a core reset while
+a test is pending drops it. MBIST_STATUS then shows neither RUNNING,
+PENDING nor DONE once the core's first status word after the reset
+arrives, and no test starts after the release. The arrays hold
+undefined data, which the decoder writes before it reads. A START
+written while the core is in reset, or whose configuration word is the
+first that the core loads after its release, is dropped (section 4.4).
+
+A fabric reset alone leaves a running or pending test to finish. The
+fabric's MBIST_CTRL returns to zero, and the first configuration word
+after the release carries the reset value of the start sequence, so the
+reset itself starts no test. MBIST_STATUS reads zero during the reset
+and shows the core's state, and the result once the test has ended,
+within 1 us of the release. A START written in the first cycle after
+the release is taken.
+
 6. Meeting requests
 ===================
 
@@ -278,4 +385,25 @@ resource is given in the table below.
    codeword is decoded                accepted.
    Core reset while a status word     The word is not sent and is not counted.
    is offered
+   START while a codeword is          The test is held (PENDING). No new codeword is
+   received, decoded or sent          accepted, and the test runs once reception,
+                                      decoding and output have drained.
+   START with RX_ENABLE set in the    Refused (REFUSED). No test runs.
+   same configuration word
+   RX_ENABLE written 0 and then       The START's word carries RX_ENABLE 0, so the start
+   START                              is held, never refused.
+   START while a test is pending or   Ignored. TAKEN_SEQ follows it, and the status that
+   running                            follows is that of the first test.
+   CTRL or any setting written        Taken by the core as usual. A codeword whose beat
+   during a test                      1 is offered waits until the test ends and is
+                                      then decoded with the settings of section 2.2.
+   MBIST_STATUS read in the cycle     The read returns the word before the end
+   in which a test ends               (RUNNING) or after it (DONE with the result),
+                                      never a mix of bits.
+   Comparator check (CHECK set)       Only the selected collar runs, and it must fail
+                                      at address 0 (section 4.4).
+   Core reset during a test or while  Section 5.3. The test stops or is dropped, and no
+   one is pending                     test starts after the release.
+   Fabric reset during a test or      Section 5.3. The test runs to its end.
+   while one is pending
    ================================== ==================================================

@@ -217,8 +217,12 @@ flight.
    ============== ========= ========= =========================================
    Crossing       From      To        Held word
    ============== ========= ========= =========================================
-   configuration  fabric    core      CTRL, SCALE, ITER_LIMIT, EARLY_STOP
-   status         core      fabric    counters, last status, fresh flag
+   configuration  fabric    core      CTRL, SCALE, ITER_LIMIT, EARLY_STOP,
+                                      start sequence, CHECK, CHECK_MACRO,
+                                      fresh flag
+   status         core      fabric    counters, last status, fresh flag,
+                                      RECEIVING, memory test status,
+                                      start sequence taken, first failure
    ============== ========= ========= =========================================
 
 Both senders run the handshake continuously. The fabric loads its held
@@ -894,6 +898,244 @@ and the register file.
 
 All registers are scan registers on 16 chains with lengths that differ
 by at most one. Clock gates take scan_en as their test enable. The SRAM
-BIST ports are tied inactive and their A_DLY and B_DLY pins to 1. The
-scan ports are declared in the RTL, with scan_out driven low until the
-chains are stitched.
+arrays, which scan does not reach, are tested by the memory test of
+section 16 through the macros' BIST pins. A_DLY and B_DLY are tied to 1.
+The scan ports are declared in the RTL, with scan_out driven low until
+the chains are stitched.
+
+16. Memory test
+===============
+
+Release 2.0 adds a memory built-in self-test (MBIST) of the ten SRAMs.
+It is started and read through the registers of the interface
+description (doc/interface.rst, section 4.4), so the pins, the pin order
+and the outline are those of release 1.1. It runs on core_clk in the
+func mode and needs no clock or mode of its own.
+
+16.1 Structure
+--------------
+
+A collar (mem_collar) inside each SRAM wrapper drives the macro's BIST
+pins and checks the words that the macro returns. One controller
+(mem_test_ctrl) in the core domain runs the algorithm and drives a
+command bus to all ten collars. The collars are numbered as the table
+below gives, and the numbers are used in the fail map and in
+MBIST_FAIL.
+
+.. table:: Collars
+
+   ======== ========== ================================ ==========
+   Number   Name       Macro and port                   Width
+   ======== ========== ================================ ==========
+   0 to 5   S0 to S5   slot macro 0 to 5                64 bits
+   6 to 9   L0A to L3A LLR bank 0 to 3, port A           32 bits
+   10 to 13 L0B to L3B LLR bank 0 to 3, port B           32 bits
+   ======== ========== ================================ ==========
+
+The controller drives the command of each cycle from its own registers.
+Each collar registers it in one stage at the macro's pins, which
+absorbs the 1.9 to 2.3 mm of wire between the centre band and the
+corner slot macros. The stage holds BIST_EN, the access enable, the
+write enable, the address and three pattern bits: the data of the even
+bits, the data of the odd bits and the mask flag. BIST_REN is the
+access enable without the write enable. BIST_DIN and BIST_BM are built
+from the pattern bits, so no data word is sent. An LLR bank has one
+command stage for its two ports, with a port bit that steers the access
+enable to port A or port B, because the two ports are never tested
+together.
+
+.. table:: Words built in the collar
+
+   ============== ========================================================
+   Pin            Bit i
+   ============== ========================================================
+   BIST_DIN       even data bit if i is even, odd data bit if i is odd
+   BIST_BM        1 without the mask flag, else the inverse of BIST_DIN
+   ============== ========================================================
+
+A read returns its word in the wrapper's existing read register two
+cycles after the command stage. The controller sends the expected even
+and odd bits and a compare enable on a second bus, delayed in its own
+registers to meet that word, and each collar compares its read register
+with them. A mismatch sets the collar's sticky fail flag. An LLR bank
+has a comparator and a fail flag for each port. Fail flags are cleared
+when a test starts and by a core reset.
+
+BIST_CLK is wired to the macro's functional clock net, so the macro's
+internal clock selector never switches between two clocks. The
+controller registers are behind one clock gate that is open only while
+a start is taken or a test is pending or running, and each collar's
+registers are behind one gate that is open only while a test runs.
+
+16.2 The BIST_EN rule
+---------------------
+
+The macro's datasheet forbids an access in the cycle before and in the
+cycle after BIST_EN changes, and BIST_EN has no timing arc in the
+macro's timing model. The rule is met as follows:
+
+- BIST_EN rises at the macro one cycle before the first test access,
+  and falls one cycle after the last access of the test, at the end of
+  an element gap (section 16.3);
+- the functional enables are low from before BIST_EN rises until after
+  it falls, because the test begins only after the decoder has drained
+  and no new codeword is accepted until it ends;
+- a core reset clears the access enables asynchronously and BIST_EN at
+  the first clock edge in reset, one cycle later;
+- while scan_mode is 1, BIST_EN and BIST_MEN are forced low, so scan
+  shift and capture never switch the macro's input selector.
+
+An assertion in each wrapper checks that no access, functional or test,
+is made at the clock edge before or after one at which BIST_EN changes.
+This is a design rule, not a timing exception.
+
+16.3 Algorithm
+--------------
+
+The test is March C- over the 512 words of every macro, first with a
+checkerboard and then with a solid background, followed by a mask
+element. All ten macros run in parallel. The whole sequence runs twice:
+on port A of the LLR banks and then on port B, while the slot macros
+repeat it. In the table below, 0 is the background word and 1 its
+inverse, up runs from address 0 to 511 and down from 511 to 0.
+
+.. table:: Elements of one pass
+
+   ======== ============ ============================================= =====
+   Element  Order        Operations at each address                    Ops
+   ======== ============ ============================================= =====
+   0        up           w0                                            1
+   1        up           r0, w1                                        2
+   2        up           r1, w0                                        2
+   3        down         r0, w1                                        2
+   4        down         r1, w0                                        2
+   5        up           r0                                            1
+   6        up           wM, r0, wN, r0 (mask element, solid only)      4
+   ======== ============ ============================================= =====
+
+Elements 0 to 5 run with the checkerboard background and then again
+with the solid one, and element 6 follows once, so a pass has 13
+elements. The background word at address a has bit i equal to
+``(i + a) mod 2`` for the checkerboard and 0 for the solid background.
+In element 6, wM writes ones into the odd bits with only the even bits'
+write mask enabled, and wN writes ones into the even bits with only the
+odd bits' mask enabled. Both therefore change nothing, and the reads
+after them expect zeros. A write mask bit that is stuck enabled, or
+that follows its neighbour, lets a one into the word and fails the
+read. A mask bit stuck disabled fails in elements 0 to 5, which write
+with every mask bit enabled. Every array is left holding zeros.
+
+Each operation takes one cycle. Every element is followed by a gap of
+four cycles without an access, in which the last reads of the element
+are compared, so that the element, background and pass that a failure
+is reported with never change while a read is in flight.
+
+.. table:: Cycle count of a test
+
+   =========================================== =========================
+   Part                                        Cycles
+   =========================================== =========================
+   BIST_EN raised, no access                   1
+   elements 0 and 5, each background           4 x (512 + 4) = 2,064
+   elements 1 to 4, each background            8 x (1,024 + 4) = 8,224
+   element 6                                   2,048 + 4 = 2,052
+   one pass                                    12,340
+   two passes                                  24,680
+   BIST_EN lowered, and one cycle after        2
+   whole test                                  24,683
+   =========================================== =========================
+
+A test keeps the controller's running flag (test_running, shown as
+MBIST_STATUS.RUNNING) high for 24,683 cycles, 189.9 us at 130 MHz.
+BIST_EN is high at the macros for 24,681 of them, from the cycle after
+the first to the cycle before the last. The reference model (model/mbist_model.py) gives the same
+sequence of accesses, the count and the result of every case below.
+
+A failure is reported as the collar, element, background, pass and
+address of the first read that failed. Where several collars fail at
+the same read, the lowest collar number is reported. The test runs to
+its end after a failure, so the fail map shows every collar that failed
+anywhere in the test.
+
+16.4 Comparator check
+---------------------
+
+With MBIST_CTRL.CHECK set, only the collar selected by CHECK_MACRO runs,
+in the pass of its port (pass A for S0 to S5 and L0A to L3A, pass B for
+L0B to L3B), with its expected data inverted. It runs element 0 of the
+checkerboard background and the first read of element 1, which must
+fail at address 0, and the test then ends after that read's gap. It
+takes 1 + 516 + 1 + 4 + 2 = 524 cycles. The check passes when
+MBIST_STATUS shows DONE and FAIL with only the selected collar in the
+fail map, and MBIST_FAIL gives that collar, element 1, the
+checkerboard background, the collar's pass and address 0. A start with
+CHECK set and CHECK_MACRO above 13 is refused.
+
+16.5 Start and the decoder
+--------------------------
+
+A start is carried in the configuration word as a two-bit start
+sequence field, which the fabric increments at each write of
+MBIST_CTRL.START. It therefore reaches the core in order after any
+earlier write of CTRL. The core compares the field of each
+configuration word with the previous word's, and a change is a start.
+The first word that the core loads after a core reset, and the first
+word that the fabric sends after a fabric reset (marked by a fresh flag
+in the word, which carries the field's reset value), only load the
+reference, so neither reset can start a test.
+
+A start whose configuration word has RX_ENABLE set is refused. Any
+other start is held (PENDING) while a codeword is received, decoded or
+sent, and no new codeword is accepted while a test is pending or
+running. The test begins in the cycle after reception, decoding and
+output have all drained. While it runs slot_ready and dec_valid stay
+low. When it ends, both slot buffers are free and the next codeword is
+decoded exactly as after a core reset, because every first read of a
+codeword's data follows its write and the first inner half gates the
+bank reads off. A start taken while a test is pending or running is
+ignored.
+
+16.6 Resets
+-----------
+
+A core reset stops a test or drops a pending one at once. The access
+enables clear asynchronously and BIST_EN at the first edge in reset.
+MBIST_STATUS then shows neither RUNNING, PENDING nor DONE, and the
+arrays hold undefined data, which the decoder overwrites before it
+reads. A fabric reset alone leaves a running or pending test to finish.
+Its result is readable once the fabric has left reset and the core's
+status words arrive again, within 1 us.
+
+16.7 Area
+---------
+
+The outline stays frozen (section 14.1), with CELL_AREA_UM2 at its
+freeze value, so the memory test must fit into the space that release
+1.1 leaves. Release 1.1 places at 68.3% against the floorplan check's
+bound of 69%, which leaves 0.7% of the 6.127 mm2 core, about
+43,000 um2, for the test and its repair buffers. The budget for the
+added cells with scan is 35,000 um2, about 0.6% of the core, derived in
+the table below with scan flops of 63.5 um2 and logic cells of about
+10 um2.
+
+.. table:: Area budget of the memory test
+
+   ================================================= ======== ==========
+   Part                                              Flops    um2
+   ================================================= ======== ==========
+   ten command stages of 15 flops, port bits         154      9,800
+   fourteen fail flags                               14       900
+   controller (state, counters, compare delay,       60       3,800
+   first failure, start reference)
+   configuration and status crossing fields           90       5,700
+   comparators, 640 bits as reductions               --       5,000
+   pattern fanout, controller and register logic      --       7,000
+   total                                             318      32,200
+   ================================================= ======== ==========
+
+Utilization at the floorplan, counted with the added cells, then comes
+to about 66.5% and placed utilization to about 68.9%. Expected data are
+built in the collars from two bits, never sent as words, and no test
+multiplexer is put ahead of the functional pins (doc/design_review.rst,
+row 12). The cells and area that synthesis gives are reported against
+this budget in the run record of release 2.0's first synthesis.

@@ -11,7 +11,8 @@ scppm_dec Design Review
 
 The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. A second review of
-the plan added cases R10 to R14. Each finding below gives the failing
+the plan added cases R10 to R14, and the review of the memory test
+plan of release 2.0 (specification, section 16) added R15 to R20. Each finding below gives the failing
 case, its severity, the fix now in the specification, and the bench run
 or model check that covers it. Bench runs are named by their plusargs
 (tb/README.rst).
@@ -65,4 +66,31 @@ The findings and their cover are given in the table below.
    R14   Recovery from an early slot_last          medium   An early slot_last is the restart point, only  run ``test=framing``
          dropped the next good codeword.                    a missing one discards through the next
                                                             (interface 2.3)
+   R15   Firmware wrote RX_ENABLE 0 and then       medium   The start is a sequence field in the           run ``test=mbist`` (start after
+         START. START crossed on its own toggle             configuration word, so it arrives in order     RX_ENABLE 0 in mid-codeword:
+         before RX_ENABLE reached the core, so a            after CTRL. Refused only if its own word has   held, then run; start with
+         start from idle was refused in beats 1 to          RX_ENABLE set, else held (PENDING) until the   RX_ENABLE 1: refused)
+         1,007 of every codeword.                           decoder drains. STATUS.RECEIVING added
+                                                            (spec 16.5, interface 4.4)
+   R16   A core reset in mid-test reloaded the     medium   The first word after a core reset, and the     run ``test=mbist`` (each reset
+         start toggle's reference from a cleared            fabric's first word after a fabric reset       alone in mid-test and in the
+         synchronizer, so the reset itself started          (fresh flag, start field at its reset value),  first cycle after a start)
+         an unrequested 160 us test.                        only load the reference (spec 16.5)
+   R17   A resistive open on a macro's functional  medium   Mask element with alternating write masks in   unit bench ``make unit-mbist``
+         address pin, or a write-mask bit stuck             both passes. The functional pins are           (stuck write-mask case), the
+         enabled, passed both the march, which              exercised by a known-answer decode whose       known-answer cases ``kat*`` run
+         uses the BIST pins with full masks, and            coverage is not measured. No test              by ``test=mbist``
+         scan.                                              multiplexers (1,450 cells, a delay on every
+                                                            SRAM input path) (spec 16.3, 16.7)
+   R18   700 registers and 2,300 cells (67,450     high     Budget of 35,000 um2: one command stage a      floorplan check on release 2.0's
+         um2) would place release 2.0 at about              macro for both ports of a bank, expected data  placed design, added cells and
+         69.4%, over the floorplan check's bound            built in the collar from two bits, no data     area against the budget at the
+         of 69%.                                            words sent (spec 16.7)                         first synthesis (runs/)
+   R19   Each comparator check ran a whole test    medium   The check runs one collar for element 0 and    run ``test=mbist`` (fourteen
+         of 20,480 cycles, making the bench half            the first read of element 1, 524 cycles        checks), the bench time in the
+         as long again.                                     (spec 16.4)                                    sign-off report
+   R20   An asynchronous core reset cleared        low      The enables clear asynchronously and BIST_EN   wrapper assertions on the
+         BIST_EN during an access, and scan shift           at the next edge. BIST_EN and BIST_MEN are     BIST_EN rule in every bench run,
+         toggled BIST_EN every cycle.                       forced low while scan_mode is 1 (spec 16.2)    unit bench, four-state reset
+                                                                                                           simulation
    ===== ========================================= ======== ============================================== ================================

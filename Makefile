@@ -52,7 +52,7 @@ floorplan-faults: $(PLACED_DEF)
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar flow floorplan-faults flow-chains flow-reset-sim
+ci: function model-calendar model-mbist flow floorplan-faults flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -29,6 +29,10 @@ CASES = {
     "a": {"codewords": 4, "signal": 2.2, "background": 0.2, "seed": 11},
     "f": {"codewords": 2, "signal": 1.8, "background": 0.2, "seed": 12},
     "n": {"codewords": 1, "signal": 0.0, "background": 3.0, "seed": 13, "scale": 147},
+
+    # known answers for production test
+    "kat_clean": {"codewords": 1, "signal": 3.0, "background": 0.2, "seed": 21},
+    "kat_noisy": {"codewords": 1, "signal": 2.0, "background": 0.2, "seed": 22},
 }
 
 # Settings a codeword; scale None takes the case's SCALE.
@@ -53,9 +57,19 @@ CONFIGS = {
         "early":    {"engines": 4, "limit": 10, "early": 1, "scale": None},
         "early_e2": {"engines": 2, "limit": 10, "early": 1, "scale": None},
     },
+    "kat_clean": {
+        "early":    {"engines": 4, "limit": 10, "early": 1, "scale": None},
+        "full":     {"engines": 4, "limit": 10, "early": 0, "scale": None},
+        "early_e2": {"engines": 2, "limit": 10, "early": 1, "scale": None},
+    },
+    "kat_noisy": {
+        "early":    {"engines": 4, "limit": 10, "early": 1, "scale": None},
+        "full":     {"engines": 4, "limit": 10, "early": 0, "scale": None},
+        "early_e2": {"engines": 2, "limit": 10, "early": 1, "scale": None},
+    },
 }
 
-EARLY_ITERATIONS = {"a": (3, 6)}
+EARLY_ITERATIONS = {"a": (3, 6), "kat_clean": (1, 3), "kat_noisy": (6, 9)}
 
 
 def case_scale(case):
@@ -148,7 +162,7 @@ def make_case(case, directory):
 
 
 def check_targets(case, summary):
-    """Case a converges in a few iterations, cases f and n fail every codeword."""
+    """Cases a and kat converge within their ranges, cases f and n fail every codeword."""
     results = dict((name, results) for name, _, results in summary)
     if case in EARLY_ITERATIONS:
         low, high = EARLY_ITERATIONS[case]

@@ -10,6 +10,8 @@
     "rtl/core_counters.sv",
     "rtl/ahb_regs.sv",
     "rtl/reg_interface.sv",
+    "rtl/mem_test_ctrl.sv",
+    "rtl/mem_collar.sv",
     "rtl/slot_sram.sv",
     "rtl/slot_store.sv",
     "rtl/input_packer.sv",
@@ -83,7 +85,8 @@
       "+test=fabric_reset",
       "+test=back_to_back",
       "+test=limit_change",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

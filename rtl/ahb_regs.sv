@@ -16,10 +16,10 @@ module ahb_regs (
   output logic         ahb_hresp,
   output logic         ahb_irq,
   input  logic         scan_en,
-  output logic [13:0]  config_held,
+  output logic [22:0]  config_held,
   output logic         config_req,
   input  logic         config_ack,
-  input  logic [105:0] status_held,
+  input  logic [146:0] status_held,
   input  logic         status_req,
   output logic         status_ack,
   output logic         fabric_alive,
@@ -41,8 +41,13 @@ module ahb_regs (
   localparam logic [9:0]  ADDR_CODEWORDS      = 10'h008;
   localparam logic [9:0]  ADDR_CRC_FAILS      = 10'h009;
   localparam logic [9:0]  ADDR_FRAMING_ERRORS = 10'h00A;
+  localparam logic [9:0]  ADDR_MBIST_CTRL     = 10'h00B;
+  localparam logic [9:0]  ADDR_MBIST_STATUS   = 10'h00C;
+  localparam logic [9:0]  ADDR_MBIST_FAIL     = 10'h00D;
+  localparam logic [9:0]  ADDR_REVISION       = 10'h00E;
 
   localparam logic [31:0] ID_VALUE            = 32'h5343_5050;
+  localparam logic [31:0] REVISION_VALUE      = 32'h0002_0000;
 
   // ---------------------------------------------------------------
   // Bus
@@ -107,6 +112,9 @@ module ahb_regs (
   logic [3:0] iter_limit;
   logic       early_stop;
   logic [2:0] int_enable;
+  logic       check;
+  logic [4:0] check_macro;
+  logic [1:0] start_sequence;
 
   // Data phase writes
   clock_gate u_file_gate (
@@ -118,11 +126,14 @@ module ahb_regs (
 
   always_ff @(posedge file_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      rx_enable  <= 1'b1;
-      scale      <= 8'h10;
-      iter_limit <= 4'hA;
-      early_stop <= 1'b0;
-      int_enable <= 3'b000;
+      rx_enable      <= 1'b1;
+      scale          <= 8'h10;
+      iter_limit     <= 4'hA;
+      early_stop     <= 1'b0;
+      int_enable     <= 3'b000;
+      check          <= 1'b0;
+      check_macro    <= '0;
+      start_sequence <= '0;
     end else begin
       if (address == ADDR_CTRL) begin
         rx_enable <= ahb_hwdata[0];
@@ -139,28 +150,50 @@ module ahb_regs (
       if (address == ADDR_INT_ENABLE) begin
         int_enable <= ahb_hwdata[2:0];
       end
+      if (address == ADDR_MBIST_CTRL) begin
+        check       <= ahb_hwdata[1];
+        check_macro <= ahb_hwdata[12:8];
+        if (ahb_hwdata[0]) begin
+          start_sequence <= start_sequence + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Fresh flag
+  // The first word after a fabric reset carries the reset value of the start sequence, so a START written before
+  // that word leaves makes the next word differ.
+  logic config_fresh;
+  logic config_start;
+
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      config_fresh <= 1'b1;
+    end else if (config_start) begin
+      config_fresh <= 1'b0;
     end
   end
 
   // Configuration crossing
   handshake_sender #(
-    .WIDTH (14)
+    .WIDTH (23)
   ) u_config_sender (
     .clk     (ahb_hclk),
     .rst_n   (ahb_hresetn),
     .settled (fabric_settled),
-    .word    ({rx_enable, scale, iter_limit, early_stop}),
+    .word    ({config_fresh, check_macro, check, config_fresh ? 2'b00 : start_sequence,
+               rx_enable, scale, iter_limit, early_stop}),
     .held    (config_held),
     .req     (config_req),
     .ack     (config_ack),
-    .start   ()
+    .start   (config_start)
   );
 
   // ---------------------------------------------------------------
   // Status
   // ---------------------------------------------------------------
 
-  logic [105:0] status_word;
+  logic [146:0] status_word;
   logic         status_load;
   logic         status_new;
   logic [1:0]   words_seen;
@@ -174,10 +207,15 @@ module ahb_regs (
   logic         decoding;
   logic         config_taken;
   logic         status_fresh;
+  logic         receiving;
+  logic [4:0]   mbist_flags;
+  logic [1:0]   taken_sequence;
+  logic [13:0]  fail_map;
+  logic [18:0]  first_fail;
 
   // Status crossing
   handshake_receiver #(
-    .WIDTH      (106),
+    .WIDTH      (147),
     .RESET_WORD ('0)
   ) u_status_receiver (
     .clk   (ahb_hclk),
@@ -198,6 +236,11 @@ module ahb_regs (
   assign decoding        = status_word[103];
   assign config_taken    = status_word[104];
   assign status_fresh    = status_word[105];
+  assign receiving       = status_word[106];
+  assign mbist_flags     = status_word[111:107];
+  assign taken_sequence  = status_word[113:112];
+  assign fail_map        = status_word[127:114];
+  assign first_fail      = status_word[146:128];
 
   // Reference counts
   // The previous word's counts trail the received word by one cycle, which is the cycle in which they are compared.
@@ -255,12 +298,16 @@ module ahb_regs (
       ADDR_SCALE:          ahb_hrdata = {24'd0, scale};
       ADDR_ITER_LIMIT:     ahb_hrdata = {28'd0, iter_limit};
       ADDR_EARLY_STOP:     ahb_hrdata = {31'd0, early_stop};
-      ADDR_STATUS:         ahb_hrdata = {19'd0, last_crc, last_iterations, 3'd0, buffers_busy, decoding, config_taken, core_alive_seen};
+      ADDR_STATUS:         ahb_hrdata = {19'd0, last_crc, last_iterations, 2'd0, receiving, buffers_busy, decoding, config_taken, core_alive_seen};
       ADDR_INT_STATUS:     ahb_hrdata = {29'd0, int_status};
       ADDR_INT_ENABLE:     ahb_hrdata = {29'd0, int_enable};
       ADDR_CODEWORDS:      ahb_hrdata = codewords;
       ADDR_CRC_FAILS:      ahb_hrdata = crc_fails;
       ADDR_FRAMING_ERRORS: ahb_hrdata = framing_errors;
+      ADDR_MBIST_CTRL:     ahb_hrdata = {19'd0, check_macro, 2'd0, start_sequence, 2'd0, check, 1'b0};
+      ADDR_MBIST_STATUS:   ahb_hrdata = {2'd0, fail_map, 6'd0, taken_sequence, 3'd0, mbist_flags};
+      ADDR_MBIST_FAIL:     ahb_hrdata = {first_fail[18], 3'd0, first_fail[17:14], 7'd0, first_fail[13:9], 3'd0, first_fail[8:0]};
+      ADDR_REVISION:       ahb_hrdata = REVISION_VALUE;
       default:             ahb_hrdata = 32'd0;
     endcase
   end

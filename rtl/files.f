@@ -7,6 +7,8 @@ rtl/handshake_receiver.sv
 rtl/core_counters.sv
 rtl/ahb_regs.sv
 rtl/reg_interface.sv
+rtl/mem_test_ctrl.sv
+rtl/mem_collar.sv
 rtl/slot_sram.sv
 rtl/slot_store.sv
 rtl/input_packer.sv

@@ -20,6 +20,11 @@ module input_packer (
   input  logic [3:0]  cfg_iter_limit,
   input  logic        cfg_early_stop,
 
+  // Memory test
+  input  logic        hold_reception,
+  output logic        receiving,
+  output logic        writing,
+
   // Slot store write port, odd cycles only
   input  logic        odd_cycle,
   output logic        write_en,
@@ -77,6 +82,9 @@ module input_packer (
 
   // A free buffer, buffer 0 first
   assign free_buffer = busy_q[0];
+
+  // Beat 1 accepted and the last beat not, counting a discard
+  assign receiving = ~beat_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,7 +224,7 @@ module input_packer (
       ready_q    <= 1'b0;
     end else begin
       hold_count <= hold_next;
-      ready_q    <= cfg_taken & (hold_next == 2'd0) & (~first_next | (cfg_rx_enable & ~(&busy_next)));
+      ready_q    <= cfg_taken & (hold_next == 2'd0) & (~first_next | (cfg_rx_enable & ~(&busy_next) & ~hold_reception));
     end
   end
 
@@ -290,6 +298,8 @@ module input_packer (
     end
   end
 
+  // The last beat is still being written after reception ends
+  assign writing     = write_pending;
   assign write_en    = write_pending & odd_cycle;
   assign write_addr  = {beat_buffer, beat_pair, write_half};
   assign write_slice = beat_slice;

@@ -7,6 +7,8 @@ module llr_store #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        outer_mode,
   // inner engines, own bank
   input  logic        inner_a_hi     [NUM_ENGINES],
@@ -48,7 +50,24 @@ module llr_store #(
   // controller reads, port B
   input  logic        ctrl_en        [4],
   input  logic [8:0]  ctrl_addr      [4],
-  output logic [31:0] ctrl_rdata     [4]
+  output logic [31:0] ctrl_rdata     [4],
+  // memory test, one select a bank and one fail flag a port
+  input  logic        test_active,
+  input  logic        test_clear,
+  input  logic [3:0]  test_select,
+  input  logic        test_bist_en,
+  input  logic        test_access,
+  input  logic        test_write,
+  input  logic [8:0]  test_addr,
+  input  logic        test_even,
+  input  logic        test_odd,
+  input  logic        test_masked,
+  input  logic        test_port,
+  input  logic        test_compare,
+  input  logic        test_expect_even,
+  input  logic        test_expect_odd,
+  output logic [3:0]  test_fail_a,
+  output logic [3:0]  test_fail_b
 );
 
   // ---------------------------------------------------------------
@@ -284,20 +303,38 @@ module llr_store #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     llr_sram u_sram (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a_en    (a_en[b]),
-      .a_we    (a_we[b]),
-      .a_addr  (a_addr[b]),
-      .a_wdata (a_wdata[b]),
-      .a_mask  (a_mask[b]),
-      .a_rdata (a_rdata[b]),
-      .b_en    (b_en[b]),
-      .b_we    (b_we[b]),
-      .b_addr  (b_addr[b]),
-      .b_wdata (b_wdata[b]),
-      .b_mask  (b_mask[b]),
-      .b_rdata (b_rdata[b])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .scan_mode        (scan_mode),
+      .a_en             (a_en[b]),
+      .a_we             (a_we[b]),
+      .a_addr           (a_addr[b]),
+      .a_wdata          (a_wdata[b]),
+      .a_mask           (a_mask[b]),
+      .a_rdata          (a_rdata[b]),
+      .b_en             (b_en[b]),
+      .b_we             (b_we[b]),
+      .b_addr           (b_addr[b]),
+      .b_wdata          (b_wdata[b]),
+      .b_mask           (b_mask[b]),
+      .b_rdata          (b_rdata[b]),
+      .test_active      (test_active),
+      .test_clear       (test_clear),
+      .test_select      (test_select[b]),
+      .test_bist_en     (test_bist_en),
+      .test_access      (test_access),
+      .test_write       (test_write),
+      .test_addr        (test_addr),
+      .test_even        (test_even),
+      .test_odd         (test_odd),
+      .test_masked      (test_masked),
+      .test_port        (test_port),
+      .test_compare     (test_compare),
+      .test_expect_even (test_expect_even),
+      .test_expect_odd  (test_expect_odd),
+      .test_fail_a      (test_fail_a[b]),
+      .test_fail_b      (test_fail_b[b])
     );
 
     assign a_result[b]   = through_delay2[b] ? b_rdata[b] : a_rdata[b];

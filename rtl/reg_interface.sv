@@ -24,21 +24,31 @@ module reg_interface (
   output logic [3:0]  cfg_iter_limit,
   output logic        cfg_early_stop,
   output logic        cfg_taken,
+  output logic        cfg_check,
+  output logic [4:0]  cfg_check_macro,
+  output logic        mbist_start,
   input  logic        ev_decoded,
   input  logic        ev_crc_fail,
   input  logic        ev_framing,
   input  logic        st_decoding,
   input  logic [1:0]  st_buffers_busy,
   input  logic [3:0]  st_last_iterations,
-  input  logic        st_last_crc
+  input  logic        st_last_crc,
+  input  logic        st_receiving,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_refused,
+  input  logic        mbist_pending,
+  input  logic [13:0] mbist_fail_map,
+  input  logic [18:0] mbist_first_fail
 );
 
-  localparam logic [13:0] CONFIG_DEFAULT = {1'b1, 8'h10, 4'hA, 1'b0};
+  localparam logic [21:0] CONFIG_DEFAULT = {5'd0, 1'b0, 2'd0, 1'b1, 8'h10, 4'hA, 1'b0};
 
-  logic [13:0]  config_held;
+  logic [22:0]  config_held;
   logic         config_req;
   logic         config_ack;
-  logic [105:0] status_held;
+  logic [146:0] status_held;
   logic         status_req;
   logic         status_ack;
   logic         fabric_alive;
@@ -85,6 +95,8 @@ module reg_interface (
   logic [31:0] codewords;
   logic [31:0] crc_fails;
   logic [31:0] framing_errors;
+  logic [1:0]  cfg_sequence;
+  logic [1:0]  taken_sequence;
 
   // Reset state
   // core_settled rises on the second edge after release, when the synchronizers of this side hold real samples.
@@ -108,16 +120,18 @@ module reg_interface (
   );
 
   // Configuration crossing
+  // The fresh flag is read from the held word at the load and is not
+  // kept.
   handshake_receiver #(
-    .WIDTH      (14),
+    .WIDTH      (22),
     .RESET_WORD (CONFIG_DEFAULT)
   ) u_config_receiver (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .held  (config_held),
+    .held  (config_held[21:0]),
     .req   (config_req),
     .ack   (config_ack),
-    .word  ({cfg_rx_enable, cfg_scale, cfg_iter_limit, cfg_early_stop}),
+    .word  ({cfg_check_macro, cfg_check, cfg_sequence, cfg_rx_enable, cfg_scale, cfg_iter_limit, cfg_early_stop}),
     .load  (config_load)
   );
 
@@ -135,6 +149,21 @@ module reg_interface (
       if ((config_load && config_seen) || (core_settled && !fabric_alive_seen)) begin
         cfg_taken <= 1'b1;
       end
+    end
+  end
+
+  // Memory test start
+  // A word with a new start sequence starts a test once the configuration is taken, and the fabric's first word after
+  // its own reset never does. The second word after a core reset is only a reference too, because it can carry a START
+  // written before or during the reset while the first was held from before it. The taken sequence follows one cycle
+  // late, with the controller's answer to the start.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_start    <= 1'b0;
+      taken_sequence <= '0;
+    end else begin
+      mbist_start    <= config_load && cfg_taken && !config_held[22] && config_held[15:14] != cfg_sequence;
+      taken_sequence <= cfg_sequence;
     end
   end
 
@@ -161,12 +190,14 @@ module reg_interface (
 
   // Status crossing
   handshake_sender #(
-    .WIDTH (106)
+    .WIDTH (147)
   ) u_status_sender (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
     .settled (core_settled),
-    .word    ({status_fresh, cfg_taken, st_decoding, st_buffers_busy, st_last_iterations, st_last_crc,
+    .word    ({mbist_first_fail, mbist_fail_map, taken_sequence, mbist_pending, mbist_refused, |mbist_fail_map,
+               mbist_done, mbist_running, st_receiving,
+               status_fresh, cfg_taken, st_decoding, st_buffers_busy, st_last_iterations, st_last_crc,
                framing_errors, crc_fails, codewords}),
     .held    (status_held),
     .req     (status_req),

@@ -74,6 +74,16 @@ module scppm_dec #(
   logic [1:0]  buffer_busy;
   logic [3:0]  st_last_iterations;
   logic        st_last_crc;
+  logic        cfg_check;
+  logic [4:0]  cfg_check_macro;
+  logic        mbist_start;
+  logic        receiving;
+  logic        mbist_running;
+  logic        mbist_done;
+  logic        mbist_refused;
+  logic        mbist_pending;
+  logic [13:0] fail_map;
+  logic [18:0] first_fail;
 
   reg_interface u_regs (
     .ahb_hclk           (ahb_hclk),
@@ -103,7 +113,81 @@ module scppm_dec #(
     .st_decoding        (st_decoding),
     .st_buffers_busy    (buffer_busy),
     .st_last_iterations (st_last_iterations),
-    .st_last_crc        (st_last_crc)
+    .st_last_crc        (st_last_crc),
+    .cfg_check          (cfg_check),
+    .cfg_check_macro    (cfg_check_macro),
+    .mbist_start        (mbist_start),
+    .st_receiving       (receiving),
+    .mbist_running      (mbist_running),
+    .mbist_done         (mbist_done),
+    .mbist_refused      (mbist_refused),
+    .mbist_pending      (mbist_pending),
+    .mbist_fail_map     (fail_map),
+    .mbist_first_fail   (first_fail)
+  );
+
+  // ---------------------------------------------------------------
+  // Memory test controller
+  // ---------------------------------------------------------------
+
+  logic        hold_reception;
+  logic        writing;
+  logic        test_active;
+  logic        cmd_clear;
+  logic [9:0]  cmd_select;
+  logic        cmd_bist_en;
+  logic        cmd_access;
+  logic        cmd_write;
+  logic [8:0]  cmd_addr;
+  logic        cmd_even;
+  logic        cmd_odd;
+  logic        cmd_masked;
+  logic        cmd_port;
+  logic        cmp_valid;
+  logic        cmp_even;
+  logic        cmp_odd;
+  logic [5:0]  slot_fail;
+  logic [3:0]  bank_fail_a;
+  logic [3:0]  bank_fail_b;
+
+  // Collars 0 to 5 are the slot macros, 6 to 9 port A and 10 to 13
+  // port B of the banks.
+  assign fail_map = {bank_fail_b, bank_fail_a, slot_fail};
+
+  mem_test_ctrl u_mem_test (
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .start             (mbist_start),
+    .start_rx_enable   (cfg_rx_enable),
+    .start_check       (cfg_check),
+    .start_check_macro (cfg_check_macro),
+    .receiving         (receiving),
+    .writing           (writing),
+    .slot_ready        (slot_ready),
+    .buffer_busy       (buffer_busy),
+    .decoding          (st_decoding),
+    .hold_reception    (hold_reception),
+    .test_active       (test_active),
+    .cmd_clear         (cmd_clear),
+    .cmd_select        (cmd_select),
+    .cmd_bist_en       (cmd_bist_en),
+    .cmd_access        (cmd_access),
+    .cmd_write         (cmd_write),
+    .cmd_addr          (cmd_addr),
+    .cmd_even          (cmd_even),
+    .cmd_odd           (cmd_odd),
+    .cmd_masked        (cmd_masked),
+    .cmd_port          (cmd_port),
+    .cmp_valid         (cmp_valid),
+    .cmp_even          (cmp_even),
+    .cmp_odd           (cmp_odd),
+    .fail_map          (fail_map),
+    .running           (mbist_running),
+    .done              (mbist_done),
+    .refused           (mbist_refused),
+    .pending           (mbist_pending),
+    .first_fail        (first_fail)
   );
 
   // ---------------------------------------------------------------
@@ -138,6 +222,9 @@ module scppm_dec #(
     .cfg_scale       (cfg_scale),
     .cfg_iter_limit  (cfg_iter_limit),
     .cfg_early_stop  (cfg_early_stop),
+    .hold_reception  (hold_reception),
+    .receiving       (receiving),
+    .writing         (writing),
     .odd_cycle       (odd_cycle),
     .write_en        (write_en),
     .write_addr      (write_addr),
@@ -161,18 +248,34 @@ module scppm_dec #(
   slot_store #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_slot_store (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .odd_cycle     (odd_cycle),
-    .write_en      (write_en),
-    .write_addr    (write_addr),
-    .write_slice   (write_slice),
-    .write_data    (write_data),
-    .read_buffer   (read_buffer),
-    .slot_rd       (slot_rd[0]),
-    .slot_row      (slot_row[0]),
-    .slot_field_hi (slot_field_hi[0]),
-    .slot_field    (slot_field)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .odd_cycle        (odd_cycle),
+    .write_en         (write_en),
+    .write_addr       (write_addr),
+    .write_slice      (write_slice),
+    .write_data       (write_data),
+    .read_buffer      (read_buffer),
+    .slot_rd          (slot_rd[0]),
+    .slot_row         (slot_row[0]),
+    .slot_field_hi    (slot_field_hi[0]),
+    .slot_field       (slot_field),
+    .test_active      (test_active),
+    .test_clear       (cmd_clear),
+    .test_select      (cmd_select[5:0]),
+    .test_bist_en     (cmd_bist_en),
+    .test_access      (cmd_access),
+    .test_write       (cmd_write),
+    .test_addr        (cmd_addr),
+    .test_even        (cmd_even),
+    .test_odd         (cmd_odd),
+    .test_masked      (cmd_masked),
+    .test_compare     (cmp_valid),
+    .test_expect_even (cmp_even),
+    .test_expect_odd  (cmp_odd),
+    .test_fail        (slot_fail)
   );
 
   // ---------------------------------------------------------------
@@ -344,46 +447,64 @@ module scppm_dec #(
   llr_store #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_llr_store (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .outer_mode     (outer_mode),
-    .inner_a_hi     (inner_a_hi),
-    .inner_b_hi     (inner_b_hi),
-    .inner_a_en     (inner_a_en),
-    .inner_a_we     (inner_a_we),
-    .inner_a_addr   (inner_a_addr),
-    .inner_a_wdata  (inner_a_wdata),
-    .inner_a_mask   (inner_a_mask),
-    .inner_a_rdata  (inner_a_rdata),
-    .inner_b_en     (inner_b_en),
-    .inner_b_we     (inner_b_we),
-    .inner_b_addr   (inner_b_addr),
-    .inner_b_wdata  (inner_b_wdata),
-    .inner_b_mask   (inner_b_mask),
-    .inner_b_rdata  (inner_b_rdata),
-    .outer_rd_en    (outer_rd_en),
-    .outer_rd_bank  (outer_rd_bank),
-    .outer_rd_word  (outer_rd_word),
-    .outer_rd_lane  (outer_rd_lane),
-    .outer_rd_value (outer_rd_value),
-    .outer_wr_en    (outer_wr_en),
-    .outer_wr_bank  (outer_wr_bank),
-    .outer_wr_word  (outer_wr_word),
-    .outer_wr_lane  (outer_wr_lane),
-    .outer_wr_value (outer_wr_value),
-    .own_a_en       (own_a_en),
-    .own_a_we       (own_a_we),
-    .own_a_hi       (own_a_hi),
-    .own_a_addr     (own_a_addr),
-    .own_a_wdata    (own_a_wdata),
-    .own_a_rdata    (own_a_rdata),
-    .own_b_en       (own_b_en),
-    .own_b_hi       (own_b_hi),
-    .own_b_addr     (own_b_addr),
-    .own_b_wdata    (own_b_wdata),
-    .ctrl_en        (ctrl_bank_en),
-    .ctrl_addr      (ctrl_bank_addr),
-    .ctrl_rdata     (ctrl_bank_rdata)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .outer_mode       (outer_mode),
+    .inner_a_hi       (inner_a_hi),
+    .inner_b_hi       (inner_b_hi),
+    .inner_a_en       (inner_a_en),
+    .inner_a_we       (inner_a_we),
+    .inner_a_addr     (inner_a_addr),
+    .inner_a_wdata    (inner_a_wdata),
+    .inner_a_mask     (inner_a_mask),
+    .inner_a_rdata    (inner_a_rdata),
+    .inner_b_en       (inner_b_en),
+    .inner_b_we       (inner_b_we),
+    .inner_b_addr     (inner_b_addr),
+    .inner_b_wdata    (inner_b_wdata),
+    .inner_b_mask     (inner_b_mask),
+    .inner_b_rdata    (inner_b_rdata),
+    .outer_rd_en      (outer_rd_en),
+    .outer_rd_bank    (outer_rd_bank),
+    .outer_rd_word    (outer_rd_word),
+    .outer_rd_lane    (outer_rd_lane),
+    .outer_rd_value   (outer_rd_value),
+    .outer_wr_en      (outer_wr_en),
+    .outer_wr_bank    (outer_wr_bank),
+    .outer_wr_word    (outer_wr_word),
+    .outer_wr_lane    (outer_wr_lane),
+    .outer_wr_value   (outer_wr_value),
+    .own_a_en         (own_a_en),
+    .own_a_we         (own_a_we),
+    .own_a_hi         (own_a_hi),
+    .own_a_addr       (own_a_addr),
+    .own_a_wdata      (own_a_wdata),
+    .own_a_rdata      (own_a_rdata),
+    .own_b_en         (own_b_en),
+    .own_b_hi         (own_b_hi),
+    .own_b_addr       (own_b_addr),
+    .own_b_wdata      (own_b_wdata),
+    .ctrl_en          (ctrl_bank_en),
+    .ctrl_addr        (ctrl_bank_addr),
+    .ctrl_rdata       (ctrl_bank_rdata),
+    .test_active      (test_active),
+    .test_clear       (cmd_clear),
+    .test_select      (cmd_select[9:6]),
+    .test_bist_en     (cmd_bist_en),
+    .test_access      (cmd_access),
+    .test_write       (cmd_write),
+    .test_addr        (cmd_addr),
+    .test_even        (cmd_even),
+    .test_odd         (cmd_odd),
+    .test_masked      (cmd_masked),
+    .test_port        (cmd_port),
+    .test_compare     (cmp_valid),
+    .test_expect_even (cmp_even),
+    .test_expect_odd  (cmp_odd),
+    .test_fail_a      (bank_fail_a),
+    .test_fail_b      (bank_fail_b)
   );
 
   // ---------------------------------------------------------------

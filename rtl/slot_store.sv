@@ -7,6 +7,8 @@ module slot_store #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         scan_mode,
   output logic                         odd_cycle,
 
   // Packer writes, odd cycles
@@ -20,7 +22,23 @@ module slot_store #(
   input  logic                         slot_rd,
   input  logic [7:0]                   slot_row,
   input  logic                         slot_field_hi,
-  output logic [NUM_ENGINES-1:0][95:0] slot_field
+  output logic [NUM_ENGINES-1:0][95:0] slot_field,
+
+  // Memory test, one select and fail flag per macro
+  input  logic                         test_active,
+  input  logic                         test_clear,
+  input  logic [5:0]                   test_select,
+  input  logic                         test_bist_en,
+  input  logic                         test_access,
+  input  logic                         test_write,
+  input  logic [8:0]                   test_addr,
+  input  logic                         test_even,
+  input  logic                         test_odd,
+  input  logic                         test_masked,
+  input  logic                         test_compare,
+  input  logic                         test_expect_even,
+  input  logic                         test_expect_odd,
+  output logic [5:0]                   test_fail
 );
 
   localparam int MACROS = 6;
@@ -66,14 +84,30 @@ module slot_store #(
     assign macro_en = slot_rd | (write_en & (|row_mask[64*m +: 64]));
 
     slot_sram u_sram (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .en    (macro_en),
-      .we    (~slot_rd),
-      .addr  (macro_addr),
-      .wdata (row_wdata[64*m +: 64]),
-      .mask  (row_mask[64*m +: 64]),
-      .rdata (row_rdata[64*m +: 64])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .scan_mode        (scan_mode),
+      .en               (macro_en),
+      .we               (~slot_rd),
+      .addr             (macro_addr),
+      .wdata            (row_wdata[64*m +: 64]),
+      .mask             (row_mask[64*m +: 64]),
+      .rdata            (row_rdata[64*m +: 64]),
+      .test_active      (test_active),
+      .test_clear       (test_clear),
+      .test_select      (test_select[m]),
+      .test_bist_en     (test_bist_en),
+      .test_access      (test_access),
+      .test_write       (test_write),
+      .test_addr        (test_addr),
+      .test_even        (test_even),
+      .test_odd         (test_odd),
+      .test_masked      (test_masked),
+      .test_compare     (test_compare),
+      .test_expect_even (test_expect_even),
+      .test_expect_odd  (test_expect_odd),
+      .test_fail        (test_fail[m])
     );
   end
 

@@ -506,17 +506,56 @@ scan_en have input and output budgets of 10 ns against core_clk
 functional clocks with scan_en low and scan_mode high. The clock gates
 take scan_en as their test enable.
 
-8.2 SRAMs
----------
+8.2 Memory test
+---------------
 
-The ten SRAMs have their BIST ports tied inactive inside the block, and
-their A_DLY and B_DLY pins tied to 1 (specification section 15, Test).
-The block has no memory test port, so the chip's memory BIST cannot
-reach the SRAMs, and the scan chains reach only the registers around
-them.
-No memory test of the arrays was run or can be run through the block's
-test ports. A test of the arrays is left to the chip, for example by
-decoding known codewords through the slot and decoded streams.
+Release 2.0 tests the ten SRAM arrays with a built-in self-test that
+the chip starts and reads through the AHB-Lite registers (interface
+description, section 4.4, and specification, section 16). It uses the
+macros' BIST pins, runs on core_clk in the func mode, and needs no pin,
+clock or mode of the chip. Firmware finds it by REVISION reading
+0x0002_0000, since releases 1.x read zero there.
+
+In production test and in flight the chip runs the sequence below,
+with both clocks running and both resets released.
+
+#. Write CTRL = 0 (RX_ENABLE 0). A codeword in reception is completed
+   and decoded, and no new one starts.
+#. Write MBIST_CTRL = 0x1 (START). Read MBIST_CTRL.SEQ.
+#. Poll MBIST_STATUS until TAKEN_SEQ equals SEQ and DONE or REFUSED is
+   set. The test waits (PENDING) until the decoder and the decoded
+   stream have drained, and then runs for 24,683 core cycles, 189.9 us
+   at 130 MHz. REFUSED means that RX_ENABLE was still 1 in the start's
+   configuration word.
+#. The arrays pass when DONE is set and FAIL is clear. Otherwise the
+   fail map (MBIST_STATUS bits 29:16) names every failing macro and
+   port, and MBIST_FAIL the collar, element, background, pass and
+   address of the first failing read.
+#. Run the comparator check once for each collar n from 0 to 13: write
+   MBIST_CTRL = 0x2 | n << 8, then MBIST_CTRL = 0x3 | n << 8, and poll
+   as above. Each check takes 524 cycles (4 us) and passes when DONE
+   and FAIL are set, the fail map holds only bit 16 + n, and MBIST_FAIL
+   reads ``0x8000_9000 | n << 24 | pass << 16`` (pass 1 for n = 10 to
+   13). This shows that every comparator and fail flag can report a
+   failure.
+#. Write CTRL = 1 and decode the known-answer codewords below, comparing
+   each decoded stream and status word with its expected file. The
+   march reaches the arrays through the BIST pins only, so this decode
+   is what exercises the macros' functional pins and the wires ahead of
+   them. Its fault coverage is not measured.
+
+The known-answer codewords are the cases ``kat_clean`` and ``kat_noisy`` in
+``tests/cases`` (slot file ``*.slots.hex``, scale ``*.scale.hex`` and
+expected words ``*.expect.hex``), written by ``model/make_cases.py`` and
+decoded by the bench run ``test=mbist`` after a memory test.
+
+A test leaves every array holding zeros and both slot buffers free,
+and the next codeword decodes exactly as after a core reset. A core
+reset stops a test at once, and a fabric reset alone lets it finish
+(interface description, section 5.3). In flight the test can run
+between codewords at any time that the link can spare one codeword
+period of 252 us, since the test takes 190 us after the decoder has
+drained.
 
 9. Checks not run
 =================
@@ -533,8 +572,9 @@ chip, are given in the table below.
                              the kit's density rules only on request after fill   density check of the chip
    the kit's extra DRC rules sign-off leaves them out at this size (see below)    the extra rules, if the run below is not
                                                                                   clean
-   memory test               the SRAMs' BIST ports are tied inactive, and the     a test of the arrays (section 8.2)
-                             block has no memory test port
+   memory test of the        the built-in test reaches the arrays through the     the known-answer decode of section 8.2
+   functional SRAM pins      BIST pins only, and the coverage of the              in the chip's production test
+                             known-answer decode is not measured
    glitch power              the power check's activity has no cell delays        a margin on the power of section 5.4
    ========================= ==================================================== ==========================================
 

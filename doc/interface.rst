@@ -339,8 +339,10 @@ a test is pending drops it. MBIST_STATUS then shows neither RUNNING,
 PENDING nor DONE once the core's first status word after the reset
 arrives, and no test starts after the release. The arrays hold
 undefined data, which the decoder writes before it reads. A START
-written while the core is in reset, or whose configuration word is the
-first that the core loads after its release, is dropped (section 4.4).
+written while the core is in reset, or whose configuration word is one
+of the first two that the core loads after its release, is dropped
+(section 4.4). A START written at least 1 us after the core reset ends,
+while ahb_hclk runs, is taken.
 
 A fabric reset alone leaves a running or pending test to finish. The
 fabric's MBIST_CTRL returns to zero, and the first configuration word

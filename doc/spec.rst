@@ -1079,16 +1079,22 @@ sequence field, which the fabric increments at each write of
 MBIST_CTRL.START. It therefore reaches the core in order after any
 earlier write of CTRL. The core compares the field of each
 configuration word with the previous word's, and a change is a start.
-The first word that the core loads after a core reset, and the first
-word that the fabric sends after a fabric reset (marked by a fresh flag
-in the word, which carries the field's reset value), only load the
-reference, so neither reset can start a test.
+The words that the core loads after a core reset until it has taken
+its configuration (the first two, section 4.4), and the first word that
+the fabric sends after a fabric reset (marked by a fresh flag in the
+word, which carries the field's reset value), only load the reference,
+so neither reset can start a test. The second word after a core reset
+is included because its transfer may have begun before the reset, with
+a start written before or during it.
 
 A start whose configuration word has RX_ENABLE set is refused. Any
 other start is held (PENDING) while a codeword is received, decoded or
 sent, and no new codeword is accepted while a test is pending or
 running. The test begins in the cycle after reception, decoding and
-output have all drained. While it runs slot_ready and dec_valid stay
+output have all drained, slot_ready is low and no beat is still being
+written into the slot store. The last condition matters after an early
+slot_last, whose dropped beat is still written for up to four cycles
+after reception has ended with no buffer busy. While it runs slot_ready and dec_valid stay
 low. When it ends, both slot buffers are free and the next codeword is
 decoded exactly as after a core reset, because every first read of a
 codeword's data follows its write and the first inner half gates the

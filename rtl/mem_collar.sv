@@ -45,15 +45,12 @@ module mem_collar #(
   // Clock gate
   // ---------------------------------------------------------------
 
-  // The gate is open in reset and while BIST_EN is high, because
-  // BIST_EN is only cleared at a clock edge. Opening it in reset also
-  // clears the other registers in a simulation whose reset never falls.
   logic cmd_bist_en;
   logic gclk;
 
   clock_gate u_gate (
     .clk     (clk),
-    .enable  (test_active | test_clear | cmd_bist_en | ~rst_n),
+    .enable  (test_active | test_clear),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -72,8 +69,9 @@ module mem_collar #(
 
   // BIST_EN has no asynchronous reset. A core reset clears the access
   // enable at once and BIST_EN at the next edge, so the macro never
-  // sees an access next to the change.
-  always_ff @(posedge gclk) begin
+  // sees an access next to the change. It runs on the free clock, so
+  // that the edge comes in reset whatever the gate's enable.
+  always_ff @(posedge clk) begin
     cmd_bist_en <= rst_n & test_bist_en;
   end
 

@@ -67,14 +67,12 @@ module mem_test_ctrl (
   // Clock gate
   // ---------------------------------------------------------------
 
-  // Open in reset too, so that the registers behind it are cleared
-  // even in a simulation whose reset never falls.
   logic test_running;
   logic gclk;
 
   clock_gate u_gate (
     .clk     (clk),
-    .enable  (start | pending | test_running | ~rst_n),
+    .enable  (start | pending | test_running),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

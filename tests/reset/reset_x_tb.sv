@@ -13,7 +13,7 @@ module reset_x_tb;
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [2:0] HSIZE_WORD    = 3'b010;
-  localparam int         REGISTERS     = 11;
+  localparam int         REGISTERS     = 15;
 
   // ---------------------------------------------------------------
   // Design under test
@@ -95,6 +95,7 @@ module reset_x_tb;
   bit checking;
   int unknown_count;
   int data_checks;
+  int pin_checks;
 
   task automatic note_unknown(string name, string value);
     if (unknown_count < 20) begin
@@ -168,6 +169,7 @@ module reset_x_tb;
     checking      = 1'b0;
     unknown_count = 0;
     data_checks   = 0;
+    pin_checks    = 0;
     ahb_hsel      = 1'b0;
     ahb_haddr     = '0;
     ahb_htrans    = HTRANS_IDLE;
@@ -202,7 +204,8 @@ module reset_x_tb;
 
     checking = 1'b0;
     if (unknown_count == 0) begin
-      $display("RESET PASS: no unknown output bit, %0d data words checked", data_checks);
+      $display("RESET PASS: no unknown output bit, %0d data words and %0d SRAM enable samples checked", data_checks,
+               pin_checks);
       $finish;
     end else begin
       $display("RESET FAIL: %0d unknown output values", unknown_count);

@@ -65,6 +65,7 @@ fi
 {
   echo "$sources"
   echo "tests/reset/reset_x_tb.sv"
+  echo "tests/reset/sram_pin_check.sv"
   echo "$cells/sg13g2_udp.v"
   echo "$cells/sg13g2_stdcell.v"
   echo "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

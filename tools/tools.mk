@@ -107,3 +107,19 @@ $(RESET_DIR)/passed: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLO
 	RESET_NETLIST=$(FLOW_RESULTS)/6_final.v $(RESET_SIM) --broken; test $$? -eq 1
 	grep -q '^RESET FAIL' $(RESET_DIR)/netlist/broken/poppy.log
 	touch $@
+
+# ---------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------
+# The memory test bench runs every fault case of the model on faulty
+# macro models, and then a copy of two cases with wrong expectations,
+# which must fail.
+UNIT_BUILD      ?= $(abspath $(TOOLS_DIR)/../build/unit)
+UNIT_MBIST       = BUILD_DIR=$(UNIT_BUILD)/mbist $(TOOLS_DIR)/run_unit_mbist.sh
+
+.PHONY: unit-mbist
+unit-mbist:
+	$(UNIT_MBIST)
+	$(UNIT_MBIST) --broken; test $$? -eq 1
+	grep -qE '^FAIL  wrong_address +MBIST_FAIL [^;]*$$' $(UNIT_BUILD)/mbist/poppy_broken.log
+	grep -qE '^FAIL  hidden_mask +MBIST_STATUS [^;]*; MBIST_FAIL [^;]*; first faulty read issued in cycle [0-9]+, expected 0$$' $(UNIT_BUILD)/mbist/poppy_broken.log

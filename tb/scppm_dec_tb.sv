@@ -16,7 +16,9 @@ module scppm_dec_tb;
   localparam int CASE_A     = 0;
   localparam int CASE_F     = 1;
   localparam int CASE_N     = 2;
-  localparam int CASE_COUNT = 3;
+  localparam int CASE_CLEAN = 3;
+  localparam int CASE_NOISY = 4;
+  localparam int CASE_COUNT = 5;
 
   localparam int SET_A_FULL  = 0;
   localparam int SET_A_EARLY = 1;
@@ -28,7 +30,9 @@ module scppm_dec_tb;
   localparam int SET_F_LIM2  = 7;
   localparam int SET_F_LIM3  = 8;
   localparam int SET_N_EARLY = 9;
-  localparam int SET_COUNT   = 10;
+  localparam int SET_CLEAN   = 10;
+  localparam int SET_NOISY   = 11;
+  localparam int SET_COUNT   = 12;
 
   localparam int SET_WORDS   = 4 * WORDS_PER_CODEWORD;
   localparam int CASE_BEATS  = 4 * BEATS_PER_CODEWORD;
@@ -148,6 +152,8 @@ module scppm_dec_tb;
   logic [3:0]  reg_limit;
   logic        reg_early;
   logic [2:0]  reg_int_enable;
+  logic [31:0] reg_mbist_ctrl;
+  int          mbist_sequence;
   realtime     config_time;
 
   // expected core state since the last core reset
@@ -173,7 +179,7 @@ module scppm_dec_tb;
   bit          ahb_checking;
 
   logic [11:0] unmapped_addresses  [5];
-  logic [11:0] read_only_addresses [5];
+  logic [11:0] read_only_addresses [8];
 
   initial begin
     engines             = 4;
@@ -185,6 +191,8 @@ module scppm_dec_tb;
     reg_limit           = 4'hA;
     reg_early           = 0;
     reg_int_enable      = 3'b000;
+    reg_mbist_ctrl      = 32'h0;
+    mbist_sequence      = 0;
     config_time         = 0.0;
     next_sequence       = 0;
     framing_pending     = 0;
@@ -202,8 +210,9 @@ module scppm_dec_tb;
     irq_quiet           = 0;
     core_checking       = 0;
     ahb_checking        = 0;
-    unmapped_addresses  = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
-    read_only_addresses = '{REG_ID, REG_STATUS, REG_CODEWORDS, REG_CRC_FAILS, REG_FRAMING_ERRORS};
+    unmapped_addresses  = '{12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    read_only_addresses = '{REG_ID, REG_STATUS, REG_CODEWORDS, REG_CRC_FAILS, REG_FRAMING_ERRORS,
+                            REG_MBIST_STATUS, REG_MBIST_FAIL, REG_REVISION};
     for (int s = 0; s < SET_COUNT; s++)
       set_loaded[s] = 0;
 
@@ -338,6 +347,102 @@ module scppm_dec_tb;
   end
 
   // ---------------------------------------------------------------
+  // Memory test monitors
+  // ---------------------------------------------------------------
+
+  // Sign-off's bench must not reach inside the design, so the running
+  // flag of the controller and the BIST_EN pins of the macros are probed
+  // only in a build with MBIST_PROBES defined. Without it the run judges
+  // the test at the ports and registers alone.
+  localparam int ENABLE_PINS = 14;
+
+  bit                     probes_on;
+  logic                   probe_running;
+  logic [ENABLE_PINS-1:0] probe_enable;
+
+`ifdef MBIST_PROBES
+  assign probe_running = dut.u_mem_test.test_running;
+
+  for (genvar m = 0; m < 6; m++) begin : g_slot_probe
+    assign probe_enable[m] = dut.u_slot_store.g_macro[m].u_sram.u_macro.A_BIST_EN;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_llr_probe
+    assign probe_enable[6 + b]  = dut.u_llr_store.g_bank[b].u_sram.u_macro.A_BIST_EN;
+    assign probe_enable[10 + b] = dut.u_llr_store.g_bank[b].u_sram.u_macro.B_BIST_EN;
+  end
+
+  initial probes_on = 1;
+`else
+  assign probe_running = 1'b0;
+  assign probe_enable  = '0;
+
+  initial probes_on = 0;
+`endif
+
+  // lengths of the last high period, and the number of periods
+  int          running_length;
+  int          running_last;
+  int          running_count;
+  int          enable_length [ENABLE_PINS];
+  int          enable_last   [ENABLE_PINS];
+  int          enable_count  [ENABLE_PINS];
+
+  // test_running must stay low while set
+  bit          running_forbidden;
+
+  // slot_ready and dec_valid must be low from quiet_first to quiet_last
+  longint      quiet_first;
+  longint      quiet_last;
+
+  initial begin
+    longint cycle;
+
+    running_length    = 0;
+    running_last      = 0;
+    running_count     = 0;
+    running_forbidden = 0;
+    quiet_first       = 1;
+    quiet_last        = 0;
+    for (int p = 0; p < ENABLE_PINS; p++) begin
+      enable_length[p] = 0;
+      enable_last[p]   = 0;
+      enable_count[p]  = 0;
+    end
+    forever begin
+      @(posedge core_clk);
+      #(0.75 * core_period);
+      cycle = source.edges + 1;
+      if (cycle >= quiet_first && cycle <= quiet_last && (slot_ready !== 1'b0 || dec_valid !== 1'b0))
+        bench_fail($sformatf("slot_ready %b, dec_valid %b at edge %0d, inside the memory test (edges %0d to %0d)",
+                             slot_ready, dec_valid, cycle, quiet_first, quiet_last));
+
+      if (probe_running === 1'b1) begin
+        if (slot_ready !== 1'b0 || dec_valid !== 1'b0)
+          bench_fail($sformatf("slot_ready %b, dec_valid %b while test_running is high", slot_ready, dec_valid));
+        if (running_forbidden)
+          bench_fail("test_running high after a core reset stopped or dropped the test");
+        running_length++;
+      end
+      else if (running_length > 0) begin
+        running_last   = running_length;
+        running_length = 0;
+        running_count++;
+      end
+
+      for (int p = 0; p < ENABLE_PINS; p++) begin
+        if (probe_enable[p] === 1'b1)
+          enable_length[p]++;
+        else if (enable_length[p] > 0) begin
+          enable_last[p]   = enable_length[p];
+          enable_length[p] = 0;
+          enable_count[p]++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Test data
   // ---------------------------------------------------------------
 
@@ -354,21 +459,29 @@ module scppm_dec_tb;
       SET_F_LIM2:  return {"tests/cases/f.lim2", suffix, ".expect.hex"};
       SET_F_LIM3:  return {"tests/cases/f.lim3", suffix, ".expect.hex"};
       SET_N_EARLY: return {"tests/cases/n.early", suffix, ".expect.hex"};
+      SET_CLEAN:   return {"tests/cases/kat_clean.early", suffix, ".expect.hex"};
+      SET_NOISY:   return {"tests/cases/kat_noisy.early", suffix, ".expect.hex"};
       default:     return {"tests/cases/f.full", suffix, ".expect.hex"};
     endcase
   endfunction
 
   function automatic int set_case(input int set);
-    if (set inside {SET_F_FULL, SET_F_LIM2, SET_F_LIM3})
-      return CASE_F;
-    return (set == SET_N_EARLY) ? CASE_N : CASE_A;
+    case (set)
+      SET_F_FULL, SET_F_LIM2, SET_F_LIM3: return CASE_F;
+      SET_N_EARLY:                        return CASE_N;
+      SET_CLEAN:                          return CASE_CLEAN;
+      SET_NOISY:                          return CASE_NOISY;
+      default:                            return CASE_A;
+    endcase
   endfunction
 
   function automatic string case_file(input int data_case, input string kind);
     case (data_case)
-      CASE_A:  return {"tests/cases/a.", kind, ".hex"};
-      CASE_F:  return {"tests/cases/f.", kind, ".hex"};
-      default: return {"tests/cases/n.", kind, ".hex"};
+      CASE_A:     return {"tests/cases/a.", kind, ".hex"};
+      CASE_F:     return {"tests/cases/f.", kind, ".hex"};
+      CASE_CLEAN: return {"tests/cases/kat_clean.", kind, ".hex"};
+      CASE_NOISY: return {"tests/cases/kat_noisy.", kind, ".hex"};
+      default:    return {"tests/cases/n.", kind, ".hex"};
     endcase
   endfunction
 
@@ -388,9 +501,11 @@ module scppm_dec_tb;
   task automatic load_cases();
     string path;
 
-    case_codewords[CASE_A] = 4;
-    case_codewords[CASE_F] = 2;
-    case_codewords[CASE_N] = 1;
+    case_codewords[CASE_A]     = 4;
+    case_codewords[CASE_F]     = 2;
+    case_codewords[CASE_N]     = 1;
+    case_codewords[CASE_CLEAN] = 1;
+    case_codewords[CASE_NOISY] = 1;
 
     // slot counts, with a sentinel that shows a short file
     for (int i = 0; i < CASE_COUNT * CASE_BEATS; i++)
@@ -449,6 +564,8 @@ module scppm_dec_tb;
     case (set)
       SET_A_EARLY: early = 1;
       SET_N_EARLY: early = 1;
+      SET_CLEAN:   early = 1;
+      SET_NOISY:   early = 1;
       SET_A_LIM1:  limit = 1;
       SET_A_LIM6:  limit = 6;
       SET_F_LIM2:  limit = 2;
@@ -511,8 +628,11 @@ module scppm_dec_tb;
       REG_EARLY_STOP: reg_early      = data[0];
       REG_INT_ENABLE: reg_int_enable = data[2:0];
       REG_INT_STATUS: clear_interrupts(data[2:0]);
+      REG_MBIST_CTRL: reg_mbist_ctrl = data & 32'h0000_1F02;
       default:        ;
     endcase
+    if (address == REG_MBIST_CTRL && data[0])
+      mbist_sequence = (mbist_sequence + 1) % 4;
     if (address inside {REG_CTRL, REG_SCALE, REG_ITER_LIMIT, REG_EARLY_STOP})
       config_time = $realtime;
   endtask
@@ -703,6 +823,8 @@ module scppm_dec_tb;
     reg_limit      = 4'hA;
     reg_early      = 0;
     reg_int_enable = 3'b000;
+    reg_mbist_ctrl = 32'h0;
+    mbist_sequence = 0;
     clear_interrupts(3'b111);
   endfunction
 
@@ -1068,6 +1190,10 @@ module scppm_dec_tb;
     reg_expect(REG_CODEWORDS, count_codewords[31:0], what);
     reg_expect(REG_CRC_FAILS, count_crc_fails[31:0], what);
     reg_expect(REG_FRAMING_ERRORS, count_framing[31:0], what);
+    reg_expect(REG_MBIST_CTRL, 32'h0, what);
+    reg_expect(REG_MBIST_STATUS, 32'h0, what);
+    reg_expect(REG_MBIST_FAIL, 32'h0, what);
+    reg_expect(REG_REVISION, REVISION_VALUE, what);
   endtask
 
   task automatic run_registers();
@@ -1627,6 +1753,564 @@ module scppm_dec_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run 12: memory test
+  // ---------------------------------------------------------------
+
+  function automatic logic [31:0] mbist_word(input logic [31:0] flags, input logic [13:0] fail_map);
+    return flags | (32'(mbist_sequence) << 8) | (32'(fail_map) << 16);
+  endfunction
+
+  // A comparator check fails at element 1, checkerboard, address 0, in
+  // the pass of its port.
+  function automatic logic [31:0] check_result(input int collar);
+    return mbist_word(MBIST_DONE | MBIST_FAILED, 14'(1) << collar);
+  endfunction
+
+  function automatic logic [31:0] check_failure(input int collar);
+    return 32'h8000_9000 | (32'(collar) << 24) | ((collar >= 10) ? 32'h0001_0000 : 32'h0);
+  endfunction
+
+  task automatic mbist_start(input bit check, input int collar);
+    reg_write(REG_MBIST_CTRL, (32'(collar) << 8) | (check ? MBIST_CHECK : 32'h0) | MBIST_START);
+  endtask
+
+  // The start reaches the core within 300 ns and TAKEN_SEQ comes back
+  // within 1 us.
+  task automatic mbist_wait_taken(input string what, output logic [31:0] status);
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[9:8] == 2'(mbist_sequence))
+        break;
+      if ($realtime - start > 1500.0)
+        bench_fail($sformatf("%s: MBIST_STATUS 0x%08h 1.5 us after the start, SEQ %0d",
+                             what, status, mbist_sequence));
+    end
+  endtask
+
+  task automatic mbist_wait_end(input realtime limit_ns, input string what, output logic [31:0] status);
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[9:8] == 2'(mbist_sequence) && (status & (MBIST_DONE | MBIST_REFUSED)) != 0)
+        break;
+      if ($realtime - start > limit_ns)
+        bench_fail($sformatf("%s: MBIST_STATUS 0x%08h, no end or refusal within %0.0f ns",
+                             what, status, limit_ns));
+      #200.0;
+    end
+  endtask
+
+  task automatic mbist_result(input logic [31:0] status, input logic [31:0] expected,
+                              input logic [31:0] failure, input string what);
+    if (status !== expected)
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+    reg_expect(REG_MBIST_FAIL, failure, {what, ", MBIST_FAIL"});
+  endtask
+
+  // Probe counts before a test, and the test's own afterwards
+  int          running_mark;
+  int          enable_mark [ENABLE_PINS];
+
+  function automatic void probe_mark();
+    running_mark = running_count;
+    for (int p = 0; p < ENABLE_PINS; p++)
+      enable_mark[p] = enable_count[p];
+  endfunction
+
+  task automatic probe_check(input int cycles, input int enable_cycles, input string what);
+    if (!probes_on)
+      return;
+    if (running_count != running_mark + 1 || running_last != cycles)
+      bench_fail($sformatf("%s: %0d periods of test_running, the last %0d cycles, expected one of %0d",
+                           what, running_count - running_mark, running_last, cycles));
+    $display("%s: test_running high for %0d cycles", what, running_last);
+    if (enable_cycles == 0)
+      return;
+    for (int p = 0; p < ENABLE_PINS; p++)
+      if (enable_count[p] != enable_mark[p] + 1 || enable_last[p] != enable_cycles)
+        bench_fail($sformatf("%s: BIST_EN pin %0d had %0d periods, the last %0d cycles, expected one of %0d",
+                             what, p, enable_count[p] - enable_mark[p], enable_last[p], enable_cycles));
+    $display("%s: BIST_EN high for %0d cycles at all %0d pins", what, enable_cycles, ENABLE_PINS);
+  endtask
+
+  task automatic wait_probe_rise(input string what);
+    longint start;
+    start = source.edges;
+    forever begin
+      @(posedge core_clk);
+      #(0.75 * core_period);
+      if (probe_running === 1'b1)
+        break;
+      if (source.edges - start > 400)
+        bench_fail($sformatf("%s: test_running not high 400 cycles after the start", what));
+    end
+  endtask
+
+  // A start written during reception with RX_ENABLE written 0 just
+  // before is held while the codeword is received, decoded and sent.
+  // RX_ENABLE is then set again, so that only the test holds the next
+  // beat 1. Returns the edges from the status word taken to that beat
+  // taken.
+  task automatic mbist_behind_codeword(input bit check, input int set, input int index,
+                                       input int next_set, input int next_index, output longint window);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          first;
+    int          phase;
+    int          polls [3];
+    longint      held_beat;
+    longint      drain_edge;
+    int          cycles;
+    string       what;
+
+    what   = check ? "check behind a codeword" : "test behind a codeword";
+    cycles = check ? MBIST_CHECK_CYCLES : MBIST_TEST_CYCLES;
+    probe_mark();
+    configure_set(set);
+    first = sink.codewords;
+    push_codeword(set, index);
+    wait_beats(last_first_beat + 300, 20000, {what, ", reception"});
+    reg_write(REG_CTRL, 32'h0);
+    mbist_start(check, 0);
+    reg_expect(REG_MBIST_CTRL, (check ? MBIST_CHECK : 32'h0) | (32'(mbist_sequence) << 4),
+               {what, ", MBIST_CTRL"});
+    mbist_wait_taken(what, status);
+    if (status !== mbist_word(MBIST_PENDING, 0))
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%08h once taken during reception", what, status));
+
+    configure_set(next_set);
+    reg_write(REG_CTRL, 32'h1);
+    push_codeword(next_set, next_index);
+    held_beat = last_first_beat;
+
+    // Every read that ends before the status word is taken must show PENDING
+    polls = '{0, 0, 0};
+    while (sink.codewords == first) begin
+      if (source.accepted < codeword_last_beat[first])
+        phase = 0;
+      else if (!sink.first_seen)
+        phase = 1;
+      else
+        phase = 2;
+      reg_read(REG_MBIST_STATUS, status);
+      if (sink.codewords == first) begin
+        if (status !== mbist_word(MBIST_PENDING, 0))
+          bench_fail($sformatf("%s: MBIST_STATUS 0x%08h before the output drained", what, status));
+        polls[phase]++;
+      end
+    end
+    drain_edge  = sink.status_edge[first];
+    quiet_first = drain_edge + 1;
+    quiet_last  = drain_edge + cycles;
+    $display("%s: PENDING read %0d times in reception, %0d in decoding, %0d in output",
+             what, polls[0], polls[1], polls[2]);
+    if (polls[0] == 0 || polls[1] == 0 || polls[2] == 0)
+      bench_fail($sformatf("%s: PENDING not read in every phase", what));
+    if (source.accepted >= held_beat)
+      bench_fail($sformatf("%s: beat 1 taken before the output drained", what));
+
+    #1100.0;
+    reg_read(REG_MBIST_STATUS, status);
+    if (status !== mbist_word(MBIST_RUNNING, 0))
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%08h 1.1 us after the output drained", what, status));
+
+    // The test holds beat 1 for its length, plus one to four edges of
+    // control between the drain, the running flag and slot_ready.
+    wait_beats(held_beat, cycles + 2000, {what, ", beat 1 after the test"});
+    window = source.accept_edge[held_beat - 1] - drain_edge;
+    $display("%s: beat 1 taken %0d edges after the status word", what, window);
+    if (window <= cycles || window > cycles + 4)
+      bench_fail($sformatf("%s: beat 1 taken %0d edges after the status word, expected %0d to %0d",
+                           what, window, cycles + 1, cycles + 4));
+    quiet_last = 0;
+
+    mbist_wait_end(1500.0, what, status);
+    expected = check ? check_result(0) : mbist_word(MBIST_DONE, 0);
+    mbist_result(status, expected, check ? check_failure(0) : 32'h0, what);
+    probe_check(cycles, check ? 0 : MBIST_ENABLE_CYCLES, what);
+    wait_idle(40000, {what, ", next codeword"});
+    check_state(what);
+  endtask
+
+  // A start whose word has RX_ENABLE set is refused while a codeword
+  // streams in.
+  task automatic mbist_refused();
+    logic [31:0] status;
+    longint      offer_edge;
+    longint      last_beat;
+
+    probe_mark();
+    configure_set(SET_A_LIM1);
+    push_codeword(SET_A_LIM1, 3);
+    offer_edge = source.edges;
+    last_beat  = codeword_last_beat[codeword_last_beat.size() - 1];
+    mbist_start(0, 0);
+    mbist_wait_taken("start with RX_ENABLE set", status);
+    mbist_result(status, mbist_word(MBIST_REFUSED, 0), 32'h0, "start with RX_ENABLE set");
+    while (source.accepted < last_beat) begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status !== mbist_word(MBIST_REFUSED, 0))
+        bench_fail($sformatf("MBIST_STATUS 0x%08h after a refused start", status));
+    end
+    if (source.accept_edge[last_first_beat - 1] - offer_edge > 3)
+      bench_fail($sformatf("beat 1 taken %0d edges after it was offered, with a refused start",
+                           source.accept_edge[last_first_beat - 1] - offer_edge));
+    wait_idle(40000, "refused start");
+    if (probes_on && running_count != running_mark)
+      bench_fail("test_running rose for a refused start");
+    check_state("refused start");
+  endtask
+
+  // A whole test from idle. RX_ENABLE is set once it runs, and a
+  // codeword waits at beat 1 until it ends.
+  task automatic mbist_from_idle();
+    logic [31:0] status;
+    longint      start_edge;
+    longint      held_beat;
+    longint      window;
+
+    probe_mark();
+    reg_write(REG_CTRL, 32'h0);
+    mbist_start(0, 0);
+    start_edge = source.edges;
+    mbist_wait_taken("test from idle", status);
+    if (status !== mbist_word(MBIST_RUNNING, 0) && status !== mbist_word(MBIST_PENDING, 0))
+      bench_fail($sformatf("test from idle: MBIST_STATUS 0x%08h once taken", status));
+
+    // The test runs from before TAKEN_SEQ is read until at least its
+    // length after the write.
+    quiet_first = source.edges + 1;
+    quiet_last  = start_edge + MBIST_TEST_CYCLES;
+    #1100.0;
+    reg_read(REG_MBIST_STATUS, status);
+    if (status !== mbist_word(MBIST_RUNNING, 0))
+      bench_fail($sformatf("test from idle: MBIST_STATUS 0x%08h 1.1 us after it was taken", status));
+
+    reg_write(REG_CTRL, 32'h1);
+    push_codeword(SET_A_LIM1, 0);
+    held_beat = last_first_beat;
+
+    // The start is taken within 300 ns of the write (39 edges)
+    wait_beats(held_beat, MBIST_TEST_CYCLES + 2000, "test from idle, beat 1 after the test");
+    window = source.accept_edge[held_beat - 1] - start_edge;
+    $display("test from idle: beat 1 taken %0d edges after the start was written", window);
+    if (window <= MBIST_TEST_CYCLES || window > MBIST_TEST_CYCLES + 45)
+      bench_fail($sformatf("test from idle: beat 1 taken %0d edges after the start, expected %0d to %0d",
+                           window, MBIST_TEST_CYCLES + 1, MBIST_TEST_CYCLES + 45));
+    quiet_last = 0;
+
+    mbist_wait_end(1500.0, "test from idle", status);
+    mbist_result(status, mbist_word(MBIST_DONE, 0), 32'h0, "test from idle");
+    probe_check(MBIST_TEST_CYCLES, MBIST_ENABLE_CYCLES, "test from idle");
+    wait_idle(40000, "codeword after the test from idle");
+    check_state("test from idle");
+  endtask
+
+  // The check of collar 0 is held behind a codeword as the whole test
+  // was, so the two windows differ by exactly the two test lengths. The
+  // other collars run from idle.
+  task automatic mbist_checks(input longint whole_window);
+    logic [31:0] status;
+    longint      window;
+    string       what;
+
+    mbist_behind_codeword(1, SET_A_LIM1, 1, SET_A_LIM1, 2, window);
+    if (whole_window - window != MBIST_TEST_CYCLES - MBIST_CHECK_CYCLES)
+      bench_fail($sformatf("beat 1 held %0d edges longer behind a whole test than behind a check, expected %0d",
+                           whole_window - window, MBIST_TEST_CYCLES - MBIST_CHECK_CYCLES));
+    $display("FIGURE mbist_cycles %0d", MBIST_CHECK_CYCLES + whole_window - window);
+
+    reg_write(REG_CTRL, 32'h0);
+    for (int collar = 1; collar < MBIST_COLLARS; collar++) begin
+      what = $sformatf("check of collar %0d", collar);
+      probe_mark();
+      mbist_start(1, collar);
+      reg_expect(REG_MBIST_CTRL, MBIST_CHECK | (32'(collar) << 8) | (32'(mbist_sequence) << 4),
+                 {what, ", MBIST_CTRL"});
+      mbist_wait_end(6000.0, what, status);
+      mbist_result(status, check_result(collar), check_failure(collar), what);
+      probe_check(MBIST_CHECK_CYCLES, 0, what);
+    end
+
+    // collar numbers above 13 are refused
+    for (int collar = 14; collar < 32; collar += 17) begin
+      what = $sformatf("check of collar %0d", collar);
+      probe_mark();
+      mbist_start(1, collar);
+      mbist_wait_end(1500.0, what, status);
+      mbist_result(status, mbist_word(MBIST_REFUSED, 0), 32'h0, what);
+      if (probes_on && running_count != running_mark)
+        bench_fail($sformatf("%s: test_running rose for a refused start", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Memory test and the resets
+  // ---------------------------------------------------------------
+
+  // After a core reset the status words show no test and TAKEN_SEQ of
+  // the fresh configuration word. The fabric copy can hold a word from
+  // before the reset until the core's first word arrives.
+  task automatic mbist_after_core_reset(input string what);
+    #1500.0;
+    reg_expect(REG_MBIST_STATUS, mbist_word(32'h0, 0), {what, ", MBIST_STATUS"});
+    reg_expect(REG_MBIST_FAIL, 32'h0, {what, ", MBIST_FAIL"});
+  endtask
+
+  task automatic mbist_core_resets();
+    logic [31:0] status;
+    longint      release_edge;
+    longint      read_number;
+    int          late;
+    bit          taken;
+    string       what;
+
+    // whole test stopped in mid-test
+    reg_write(REG_CTRL, 32'h0);
+    running_forbidden = 0;
+    mbist_start(0, 0);
+    mbist_wait_taken("core reset in mid-test", status);
+    #1100.0;
+    reg_read(REG_MBIST_STATUS, status);
+    if (status !== mbist_word(MBIST_RUNNING, 0))
+      bench_fail($sformatf("core reset in mid-test: MBIST_STATUS 0x%08h before the reset", status));
+    core_cycles(1000);
+    if (probes_on && probe_running !== 1'b1)
+      bench_fail("core reset in mid-test: test_running low before the reset");
+    core_reset_assert();
+    running_forbidden = 1;
+    #100.0;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      bench_fail($sformatf("STATUS 0x%08h 100 ns into the core reset", status));
+
+    // RX_ENABLE written in the reset, and beat 1 offered through the release
+    reg_write(REG_CTRL, 32'h1);
+    push_codeword(SET_A_LIM1, 1);
+    core_reset_release();
+    release_edge = source.edges;
+    @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    read_number = bus.queue(0, REG_MBIST_CTRL, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[read_number] !== (32'(mbist_sequence) << 4))
+      bench_fail($sformatf("MBIST_CTRL read 0x%08h in the first fabric cycle after the core reset",
+                           bus.results[read_number]));
+    wait_beats(last_first_beat, 200, "beat 1 after a core reset in mid-test");
+    if (source.accept_edge[last_first_beat - 1] - release_edge > 140)
+      bench_fail("slot_ready rose more than 1 us after a core reset in mid-test");
+    mbist_after_core_reset("core reset in mid-test");
+    wait_idle(40000, "codeword after a core reset in mid-test");
+    check_state("core reset in mid-test");
+
+    // A core reset at each of the 48 edges after a start is written,
+    // which covers the first cycle after it is taken (within 300 ns, 39
+    // edges). A start that the core has not taken before the reset is
+    // not dropped when a word held from before the reset reaches the
+    // core first, so it may run after the release. Such a test is
+    // stopped by a second core reset.
+    reg_write(REG_CTRL, 32'h0);
+    late = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      what = $sformatf("core reset %0d edges after a start", offset + 1);
+      running_forbidden = 0;
+      probe_mark();
+      mbist_start(0, 0);
+      core_cycles(offset);
+      core_reset_assert();
+      if (probes_on)
+        taken = running_length > 0 || running_count != running_mark;
+      else
+        taken = offset >= 39;
+      running_forbidden = taken;
+      core_cycles(20);
+      core_reset_release();
+      #1500.0;
+      reg_read(REG_MBIST_STATUS, status);
+      if (!taken && status === mbist_word(MBIST_RUNNING, 0)) begin
+        $display("%s: the start ran after the release", what);
+        late++;
+        core_reset_assert();
+        running_forbidden = 1;
+        core_cycles(20);
+        core_reset_release();
+        mbist_after_core_reset({what, ", second reset"});
+      end
+      else begin
+        if (status !== mbist_word(32'h0, 0))
+          bench_fail($sformatf("%s: MBIST_STATUS 0x%08h, expected 0x%08h", what, status, mbist_word(32'h0, 0)));
+        reg_expect(REG_MBIST_FAIL, 32'h0, {what, ", MBIST_FAIL"});
+      end
+    end
+    $display("core reset after a start: the start ran after the release at %0d of 48 offsets", late);
+
+    // With the probes, exactly in the first cycle of test_running
+    if (probes_on) begin
+      running_forbidden = 0;
+      mbist_start(0, 0);
+      wait_probe_rise("core reset in the first cycle of the test");
+      core_reset_enter();
+      #(0.1 * core_period);
+      running_forbidden = 1;
+      core_cycles(20);
+      core_reset_release();
+      mbist_after_core_reset("core reset in the first cycle of the test");
+    end
+    running_forbidden = 0;
+    check_state("core resets with the memory test");
+  endtask
+
+  task automatic fabric_reset_pulse(input bit immediate);
+    if (!immediate) begin
+      ahb_drive_point();
+      #(0.4 * ahb_period);
+    end
+    ahb_hresetn = 0;
+    irq_quiet   = 1;
+    fabric_defaults();
+    repeat (2) ahb_drive_point();
+    @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    ahb_hresetn = 1;
+  endtask
+
+  // A comparator check started with RX_ENABLE 0 and followed by a
+  // fabric reset. The first transfer after the release is a read of
+  // MBIST_CTRL, which the reset has cleared. Returns 1 when the check
+  // ran, and 0 when the start was lost with the reset.
+  task automatic mbist_fabric_reset_check(input int collar, input int previous, input int offset,
+                                          input bit at_rise, output bit ran);
+    logic [31:0] status;
+    longint      read_number;
+    realtime     start;
+    realtime     reset_time;
+    string       what;
+
+    what = at_rise ? "fabric reset in the first cycle of the check"
+                   : $sformatf("fabric reset %0d cycles after a start", offset);
+    reg_write(REG_CTRL, 32'h0);
+    probe_mark();
+    mbist_start(1, collar);
+    start = $realtime;
+    if (at_rise)
+      wait_probe_rise(what);
+    else
+      repeat (offset) ahb_drive_point();
+    reset_time = $realtime;
+    fabric_reset_pulse(at_rise);
+    read_number = bus.queue(0, REG_MBIST_CTRL, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    if (bus.results[read_number] !== 32'h0)
+      bench_fail($sformatf("%s: MBIST_CTRL read 0x%08h in the first cycle after the release",
+                           what, bus.results[read_number]));
+
+    // The check ends 524 cycles after it is taken, and its result is seen within 1 us
+    while ($realtime < start + MBIST_CHECK_CYCLES * core_period + 1500.0) begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status === check_result(collar))
+        break;
+      #200.0;
+    end
+    reg_read(REG_MBIST_STATUS, status);
+    ran = (status === check_result(collar));
+    if (ran)
+      reg_expect(REG_MBIST_FAIL, check_failure(collar), {what, ", MBIST_FAIL"});
+    else if (reset_time - start < 300.0 && !at_rise && status === check_result(previous))
+      reg_expect(REG_MBIST_FAIL, check_failure(previous), {what, ", MBIST_FAIL of the previous check"});
+    else
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%08h, expected 0x%08h", what, status, check_result(collar)));
+    if (ran)
+      probe_check(MBIST_CHECK_CYCLES, 0, what);
+    irq_quiet = 0;
+  endtask
+
+  task automatic mbist_fabric_resets();
+    logic [31:0] status;
+    longint      first;
+    realtime     start;
+    int          previous;
+    int          taken;
+    bit          ran;
+
+    // Mid-check, then a start in the first cycle after the release, which
+    // the running check ignores while TAKEN_SEQ follows it
+    reg_write(REG_CTRL, 32'h0);
+    probe_mark();
+    mbist_start(1, 5);
+    start = $realtime;
+    do
+      reg_read(REG_MBIST_STATUS, status);
+    while (status !== mbist_word(MBIST_RUNNING, 0) && $realtime - start < 1500.0);
+    if (status !== mbist_word(MBIST_RUNNING, 0))
+      bench_fail($sformatf("fabric reset in mid-check: MBIST_STATUS 0x%08h 1.5 us after the start", status));
+    fabric_reset_pulse(0);
+    void'(bus.queue(1, REG_MBIST_CTRL, MBIST_CHECK | (32'd9 << 8) | MBIST_START, 3'b010, 1, 2'b10, 0));
+    first = bus.queue(0, REG_MBIST_CTRL, '0, 3'b010, 1, 2'b10, 0);
+    bus.wait_done();
+    reg_mbist_ctrl = MBIST_CHECK | (32'd9 << 8);
+    mbist_sequence = 1;
+    if (bus.results[first] !== (reg_mbist_ctrl | 32'h10))
+      bench_fail($sformatf("MBIST_CTRL 0x%08h after a start in the first cycle after the fabric reset",
+                           bus.results[first]));
+    if ($realtime - start > 2500.0)
+      bench_fail("bench: the fabric reset came too late for the check");
+    mbist_wait_end(MBIST_CHECK_CYCLES * core_period + 1500.0, "fabric reset in mid-check", status);
+    mbist_result(status, check_result(5), check_failure(5), "fabric reset in mid-check");
+    #(MBIST_CHECK_CYCLES * core_period + 1500.0);
+    reg_expect(REG_MBIST_STATUS, check_result(5), "start ignored while a check runs, MBIST_STATUS");
+    reg_expect(REG_MBIST_FAIL, check_failure(5), "start ignored while a check runs, MBIST_FAIL");
+    probe_check(MBIST_CHECK_CYCLES, 0, "fabric reset in mid-check");
+    irq_quiet = 0;
+
+    // A fabric reset at each fabric cycle after a start. Within 300 ns
+    // the start may be lost, and the status then still shows the last
+    // check, so the collar changes every time.
+    previous = 5;
+    taken    = 0;
+    for (int offset = 0; offset < 17; offset++) begin
+      mbist_fabric_reset_check((offset + 6) % MBIST_COLLARS, previous, offset, 0, ran);
+      if (ran) begin
+        previous = (offset + 6) % MBIST_COLLARS;
+        taken++;
+      end
+    end
+    $display("fabric reset after a start: the check ran in %0d of 17 offsets", taken);
+
+    if (probes_on)
+      mbist_fabric_reset_check((previous + 1) % MBIST_COLLARS, previous, 0, 1, ran);
+    check_state("fabric resets with the memory test");
+  endtask
+
+  task automatic run_mbist();
+    longint whole_window;
+
+    watchdog_cycles = 400000;
+    #1200.0;
+    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION");
+    reg_expect(REG_MBIST_CTRL, 32'h0, "MBIST_CTRL after reset");
+    reg_expect(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after reset");
+    reg_expect(REG_MBIST_FAIL, 32'h0, "MBIST_FAIL after reset");
+
+    mbist_behind_codeword(0, SET_A_LIM1, 0, SET_CLEAN, 0, whole_window);
+    mbist_refused();
+    mbist_from_idle();
+    mbist_checks(whole_window);
+    mbist_core_resets();
+    mbist_fabric_resets();
+
+    // known-answer codeword after the tests and resets
+    if (reg_ctrl != 32'h1)
+      reg_write(REG_CTRL, 32'h1);
+    configure_set(SET_NOISY);
+    push_codeword(SET_NOISY, 0);
+    wait_idle(40000, "known-answer codeword after the memory tests");
+    check_state("known-answer codeword after the memory tests");
+  endtask
+
+  // ---------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------
 
@@ -1672,7 +2356,8 @@ module scppm_dec_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
-                            "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode"}))
+                            "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode",
+                            "mbist"}))
       bench_fail($sformatf("unknown test %s", test_name));
   end
 
@@ -1760,6 +2445,14 @@ module scppm_dec_tb;
     wait (started);
     if (test_name == "test_mode") begin
       run_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mbist") begin
+      run_mbist();
       finish_run();
     end
   end

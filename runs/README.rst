@@ -42,6 +42,7 @@ macros in um2, without fill.
    017   017-release-signoff      GDS, clean        +0.066   0.000     +0.088   7            0      4,302,941
    018   018-eco-msb-first        ECO on 017, GDS   +0.066   0.000     +0.088   none         0      4,302,941
    019   019-release-signoff-both both, GDS, clean  +0.066   0.000     +0.088   7            0      4,302,941
+   020   020-mutant-survivors-2.0 bench, mutants    none     none      none     none         none   none
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,

@@ -91,6 +91,10 @@ export PLACE_DENSITY             = 0.70
 # repairs after placement and the tree take the timing.
 export GPL_TIMING_DRIVEN         = 0
 export GPL_ROUTABILITY_DRIVEN    = 1
+# The memory test's collar registers are fixed at their macros and its
+# controller fenced, once the slice registers have their sites.
+export PRE_GLOBAL_PLACE_TCL      = $(FLOW_DIR)/test_place.tcl
+export COLLAR_REPORT             = $(REPO_DIR)/build/flow/collars.txt
 # The pins are placed with the floorplan, so the placement without
 # them is skipped and the chains are stitched after the full one.
 export POST_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/scan_stitch.tcl

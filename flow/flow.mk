@@ -18,6 +18,7 @@ PLACED_DEF      = $(FLOW_BUILD)/placed.def
 PLACED_PICTURE  = $(FLOW_REPO)/doc/layout_placed.png
 PICTURE_WIDTH  ?= 1000
 SLICE_LIST      = $(FLOW_BUILD)/slices.txt
+COLLAR_LIST     = $(FLOW_BUILD)/collars.txt
 SCAN_CHAINS     = $(FLOW_BUILD)/scan_chains.txt
 ROUTE_REPORT    = $(FLOW_BUILD)/route_report.txt
 ECO_DIR         = $(FLOW_BUILD)/eco
@@ -35,7 +36,7 @@ FLOW_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 
 # Hook scripts by the stage that sources them
 PLACE_HOOKS     = $(addprefix $(FLOW_REPO)/flow/,floorplan.tcl pins.tcl scan_swap.tcl slices.tcl pdn.tcl \
-                                                 tracks.tcl fastroute.tcl scan_stitch.tcl place_repair.tcl)
+                                                 tracks.tcl fastroute.tcl test_place.tcl scan_stitch.tcl place_repair.tcl)
 CTS_HOOKS       = $(addprefix $(FLOW_REPO)/flow/,post_cts.tcl sram_clock.tcl)
 
 include $(FLOW_REPO)/tools/tools.mk
@@ -45,6 +46,7 @@ ORFS            = $(MAKE) -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(FLOW_BUILD) \
                   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
                   SLICE_REPORT=$(SLICE_LIST) \
+                  COLLAR_REPORT=$(COLLAR_LIST) \
                   SCAN_CHAINS=$(SCAN_CHAINS) \
                   OPENROAD_EXE=$(LAYOUT_EXE) \
                   NUM_CORES=$(NUM_CORES)
@@ -65,7 +67,7 @@ flow: flow-report flow-check flow-early flow-route-check flow-equivalence
 SETTINGS_DIR    = $(FLOW_BUILD)/settings
 PLACE_SETTINGS  = PLATFORM CORNERS ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS ADDITIONAL_FAST_LIBS CORE_AREA DIE_AREA \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-                  POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MAKE_TRACKS FASTROUTE_TCL POST_FLOORPLAN_TCL \
+                  PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL MAKE_TRACKS FASTROUTE_TCL POST_FLOORPLAN_TCL \
                   IO_CONSTRAINTS POST_MACRO_PLACE_TCL POST_TAPCELL_TCL PDN_TCL SETUP_SLACK_MARGIN
 CTS_SETTINGS    = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SRAM_CLOCK_LEAD HOLD_SLACK_MARGIN
 ROUTE_SETTINGS  = PRE_GLOBAL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT \
@@ -206,10 +208,13 @@ flow-picture: $(PLACED_PICTURE)
 
 flow-check: $(PLACED_DEF)
 	python3 $(FLOW_REPO)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_REPO)/flow/config.mk \
-	    --floorplan $(FLOW_REPO)/flow/floorplan.tcl --slices $(SLICE_LIST) $(addprefix --lef ,$(FLOW_LEFS))
+	    --floorplan $(FLOW_REPO)/flow/floorplan.tcl --slices $(SLICE_LIST) --collars $(COLLAR_LIST) \
+	    --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS))
+
+EARLY_OUT      ?= $(FLOW_REPO)/build/signoff/scppm_dec.early
 
 flow-early: $(PLACED_DEF)
-	cd $(FLOW_REPO) && signoff run signoff/scppm_dec.toml --early $(PLACED_DEF)
+	cd $(FLOW_REPO) && signoff run signoff/scppm_dec.toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(SETTINGS_DIR)

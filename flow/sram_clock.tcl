@@ -5,10 +5,13 @@
 # and write data have time to spare, so each SRAM clock pin is driven
 # SRAM_CLOCK_LEAD ahead of the registers' mean arrival.
 # Needs the tree, propagated clocks and placement parasitics.
+# The BIST clock pin of each port is wired to the same clock, and the
+# macro times its BIST inputs at it, so the two pins of a port move as
+# one sink.
 
 set sram_clock         core_clk
 set sram_scene         slow
-set sram_clock_pins    {A_CLK B_CLK}
+set sram_clock_pins    {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set sram_hub_cell      sg13g2_buf_16
 set sram_drive_cell    sg13g2_buf_8
 set sram_delay_cell    sg13g2_buf_2
@@ -22,6 +25,8 @@ set sram_max_steps     16
 set sram_fanout_limit  8
 # New loads on one net, since each is a long wire
 set sram_net_loads     3
+# The two pins of a port are 1.5 um apart on one net.
+set sram_pair_tolerance 0.005
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -64,27 +69,45 @@ proc sram_paths {label} {
     }
 }
 
+proc sram_label {iterm} {
+    return "[sram_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc sram_pins {sink} {
+    get_pins [lmap iterm $sink { sram_label $iterm }]
+}
+
 # ---------------------------------------------------------------
 # Clock pins of the SRAMs
 # ---------------------------------------------------------------
-set sram_iterms {}
+# One sink for each port: its functional clock pin, then its BIST
+# clock pin.
+set sram_sinks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach name $sram_clock_pins {
+    foreach {name bist_name} $sram_clock_pins {
         set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend sram_iterms $iterm
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set bist [$inst findITerm $bist_name]
+        if {$bist eq "NULL" || [$bist getNet] eq "NULL"} {
+            error "sram_clock: [sram_label $iterm] has no BIST clock pin on a net"
         }
+        set pin [get_pins [sram_label $bist]]
+        with_output_to_variable text { report_arrival -scene $sram_scene $pin }
+        if {![regexp "\\($sram_clock \\^\\)" $text]} {
+            error "sram_clock: [sram_label $bist] is not clocked by $sram_clock"
+        }
+        lappend sram_sinks [list $iterm $bist]
     }
 }
-if {![llength $sram_iterms]} {
+if {![llength $sram_sinks]} {
     error "sram_clock: no SRAM clock pin found"
 }
 
 # ---------------------------------------------------------------
 # Attach
 # ---------------------------------------------------------------
-# Each pin goes behind a buffer of its own beside the macro onto a net
+# Each sink goes behind a buffer of its own beside the macro onto a net
 # of the upper tree that the clock leaves early enough and that has
 # room for one more load, with repeaters on the way where the wire is
 # long. Hub buffers beside the clock port give the root more room,
@@ -118,20 +141,22 @@ proc sram_net_arrival {net clock scene} {
 }
 
 # A netlist may not give a cell and a wire one name, so the two differ.
-proc sram_buffer {pin name cell x y} {
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net -location [list $x $y]
+proc sram_buffer {pins name cell x y} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net -location [list $x $y]
 }
 
-# Puts the pin on the net behind a buffer at the macro and repeaters
-# every repeat microns or less back towards (x, y), in microns.
-proc sram_attach {iterm net label x y cell repeat dbu} {
-    $iterm disconnect
-    $iterm connect $net
-    set box  [$iterm getBBox]
+# Puts the pins of a sink on the net behind one buffer at the macro and
+# repeaters every repeat microns or less back towards (x, y), in microns.
+proc sram_attach {sink net label x y cell repeat dbu} {
+    foreach iterm $sink {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set box  [[lindex $sink 0] getBBox]
     set px   [expr {[$box xCenter] / double($dbu)}]
     set py   [expr {[$box yCenter] / double($dbu)}]
     set name [string map {/ _ [ _ ] _ . _} "sram_clock_$label"]
-    set inst [sram_buffer [get_pins $label] $name $cell $px $py]
+    set inst [sram_buffer [sram_pins $sink] $name $cell $px $py]
     set count [expr {int(ceil((abs($x - $px) + abs($y - $py)) / $repeat)) - 1}]
     for {set k 1} {$k <= $count} {incr k} {
         set share [expr {double($k) / ($count + 1)}]
@@ -172,7 +197,7 @@ proc sram_upper_tree {root clock scene latest dbu} {
 set sram_root [[$block findBTerm $sram_clock] getNet]
 set port_box  [[$block findBTerm $sram_clock] getBBox]
 set hubs [expr {min($sram_fanout_limit - [sram_loads $sram_root],
-                    int(ceil(double([llength $sram_iterms]) / $sram_net_loads)))}]
+                    int(ceil(double([llength $sram_sinks]) / $sram_net_loads)))}]
 for {set k 0} {$k < $hubs} {incr k} {
     set hub     [odb::dbInst_create $block [[ord::get_db] findMaster $sram_hub_cell] sram_clock_hub_$k]
     set hub_net [odb::dbNet_create $block sram_clock_hub_net_$k]
@@ -191,8 +216,9 @@ set sram_misses     {}
 set sram_taken      {}
 set sram_start      {}
 set sram_tries_made {}
-foreach iterm $sram_iterms {
-    set label "[sram_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+foreach sink $sram_sinks {
+    set iterm [lindex $sink 0]
+    set label [sram_label $iterm]
     set start [sram_arrival $iterm $sram_clock $sram_scene]
     set box   [$iterm getBBox]
     set px    [expr {[$box xCenter] / double($dbu)}]
@@ -209,7 +235,7 @@ foreach iterm $sram_iterms {
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tries - 1}]] {
         lassign $entry distance net x y
         begin_trial
-        sram_attach $iterm $net $label $x $y $sram_drive_cell $sram_repeat $dbu
+        sram_attach $sink $net $label $x $y $sram_drive_cell $sram_repeat $dbu
         set arrival [sram_arrival $iterm $sram_clock $sram_scene]
         end_trial -undo
         lappend tried [list $arrival $net $x $y]
@@ -221,38 +247,48 @@ foreach iterm $sram_iterms {
     set fitting [lmap entry $tried { expr {[lindex $entry 0] <= $sram_target + $sram_tolerance ? $entry : [continue]} }]
     set chosen  [expr {[llength $fitting] ? [lindex $fitting 0] : [lindex [lsort -real -index 0 $tried] 0]}]
     lassign $chosen arrival net x y
-    sram_attach $iterm $net $label $x $y $sram_drive_cell $sram_repeat $dbu
+    sram_attach $sink $net $label $x $y $sram_drive_cell $sram_repeat $dbu
     dict incr sram_taken $net
     dict set sram_start $label $start
     dict set sram_tries_made $label [llength $tried]
     incr sram_added
 }
 
-# Delay buffers, once every pin hangs on its net
-foreach iterm $sram_iterms {
-    set label "[sram_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+# Delay buffers, once every sink hangs on its net
+foreach sink $sram_sinks {
+    set iterm [lindex $sink 0]
+    set label [sram_label $iterm]
     set box   [$iterm getBBox]
     set name  [string map {/ _ [ _ ] _ . _} "sram_clock_delay_$label"]
     for {set steps 0} {$steps < $sram_max_steps} {incr steps} {
         if {[sram_arrival $iterm $sram_clock $sram_scene] >= $sram_target - $sram_tolerance} break
-        sram_buffer [get_pins $label] $name $sram_delay_cell [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
+        sram_buffer [sram_pins $sink] $name $sram_delay_cell [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
         estimate_parasitics -placement
         incr sram_added
     }
 }
 
-foreach iterm $sram_iterms {
-    set label   "[sram_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+set sram_split {}
+foreach sink $sram_sinks {
+    lassign $sink iterm bist
+    set label   [sram_label $iterm]
     set arrival [sram_arrival $iterm $sram_clock $sram_scene]
+    set apart   [expr {[sram_arrival $bist $sram_clock $sram_scene] - $arrival}]
     set slew    [get_property [get_pins $label] slew_max]
-    puts [format "sram_clock: %-55s %.3f -> %.3f ns (%+.3f from the mean), slew %.3f ns, %d nets tried" \
-              $label [dict get $sram_start $label] $arrival [expr {$arrival - $sram_mean}] $slew \
+    if {[$iterm getNet] ne [$bist getNet] || abs($apart) > $sram_pair_tolerance} {
+        lappend sram_split [sram_label $bist]
+    }
+    puts [format "sram_clock: %-55s %.3f -> %.3f ns (%+.3f from the mean), BIST pin %+.3f, slew %.3f ns, %d nets tried" \
+              $label [dict get $sram_start $label] $arrival [expr {$arrival - $sram_mean}] $apart $slew \
               [dict get $sram_tries_made $label]]
     if {abs($arrival - $sram_target) > $sram_tolerance} {
         lappend sram_misses [list $label [expr {$arrival - $sram_target}]]
     }
 }
-puts "sram_clock: [llength $sram_iterms] pins moved, $hubs hubs at the clock port, $sram_added buffers and repeaters added"
+if {[llength $sram_split]} {
+    error "sram_clock: [llength $sram_split] BIST clock pins apart from their port's clock pin, such as [lindex $sram_split 0]"
+}
+puts "sram_clock: [llength $sram_sinks] sinks of two pins moved, $hubs hubs at the clock port, $sram_added buffers and repeaters added"
 sram_paths "at the target"
 
 # A pin that misses the target is reported and kept: the far macros

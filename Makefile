@@ -39,7 +39,8 @@ picture-routed: $(FLOW_RESULTS)/6_final.gds
 # The floorplan check must miss a die wider than the frozen outline and
 # a rotated LLR macro.
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan flow/floorplan.tcl \
-                  --slices $(SLICE_LIST) $(addprefix --lef ,$(FLOW_LEFS))
+                  --slices $(SLICE_LIST) --collars $(COLLAR_LIST) --netlist $(FLOW_NETLIST) \
+                  $(addprefix --lef ,$(FLOW_LEFS))
 
 floorplan-faults: $(PLACED_DEF)
 	python3 tests/cases/grow_die.py $(PLACED_DEF) $(FLOW_BUILD)/grown_die.def
@@ -52,7 +53,7 @@ floorplan-faults: $(PLACED_DEF)
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar model-mbist flow floorplan-faults flow-chains flow-reset-sim
+ci: function model-calendar model-mbist unit-mbist flow floorplan-faults flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

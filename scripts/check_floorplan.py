@@ -20,6 +20,21 @@ MAX_ASPECT = 1.3
 MAX_DIE_UM2 = 6_203_100
 SLOT_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 LLR_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+TOP = "scppm_dec"
+SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+              "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
+# Release 1.1 (runs 014 and 018): utilization at the floorplan and
+# placed, and the cells of its synthesis with scan flops (131,691
+# instances with the macros), by this script's count.
+RELEASE_11_FLOORPLAN = 0.660
+RELEASE_11_PLACED = 0.683
+RELEASE_11_SCAN_CELLS_UM2 = 2_571_061
+# Memory test cells by name, as synthesis left them, since the repairs'
+# buffers take the names of the nets they serve. A collar's macro is the
+# instance u_macro beside it, and its cells stay within the slice
+# registers' 40 rows beyond the keep-out of the macro's pin edge.
+COLLAR = re.compile(r"^(.*)/u_collar/")
+CONTROLLER = re.compile(r"^u_mem_test/")
 WEST_PORTS = re.compile(r"^(slot_\w+|core_clk|core_rst_n|scan_in|scan_en|scan_mode)$")
 EAST_PORTS = re.compile(r"^(dec_\w+|ahb_\w+|scan_out)$")
 SIGNAL_LAYERS = ("Metal2", "TopMetal1")
@@ -75,6 +90,39 @@ def lef_sizes(paths):
         for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def read_netlist(path, top):
+    """Instances of each master under the top module of a netlist, and
+    the flat names of the cells that the memory test patterns match."""
+    modules, current = {}, None
+    instance = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+    for line in read_text(path).splitlines():
+        match = re.match(r"^module\s+(\S+?)\s*\(", line)
+        if match:
+            current = modules.setdefault(match.group(1), [])
+        elif line.startswith("endmodule"):
+            current = None
+        elif current is not None:
+            match = instance.match(line)
+            if match:
+                current.append((match.group(1), match.group(2).lstrip("\\")))
+    if top not in modules:
+        raise InputError(f"{path}: no module {top}")
+
+    counts, names = {}, set()
+
+    def walk(module, prefix):
+        for master, name in modules[module]:
+            if master in modules:
+                walk(master, f"{prefix}{name}/")
+            else:
+                counts[master] = counts.get(master, 0) + 1
+                if COLLAR.match(prefix + name) or CONTROLLER.match(prefix + name):
+                    names.add(prefix + name)
+
+    walk(top, "")
+    return counts, names
 
 
 def read_def(path):
@@ -137,6 +185,8 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--floorplan", required=True, help="flow/floorplan.tcl")
     parser.add_argument("--slices", required=True, help="slice register list from the slice script")
+    parser.add_argument("--collars", required=True, help="collar register list from the memory test script")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", action="append", default=[], help="LEF files of the cells and macros")
     args = parser.parse_args()
 
@@ -151,6 +201,10 @@ def main():
         slices = [line.split() for line in read_text(args.slices).splitlines() if line.strip()]
         if not slices:
             raise InputError(f"{args.slices}: no slice registers listed")
+        collars = [line.split() for line in read_text(args.collars).splitlines() if line.strip()]
+        if not collars:
+            raise InputError(f"{args.collars}: no collar registers listed")
+        synthesized, test_cells = read_netlist(args.netlist, TOP)
     except InputError as error:
         print(f"check_floorplan: cannot run: {error}")
         return 2
@@ -160,7 +214,8 @@ def main():
     def record(name, passed, figure):
         results.append((name, passed, figure))
 
-    unknown = sorted({entry[0] for entry in design["components"].values() if entry[0] not in sizes})
+    unknown = sorted({entry[0] for entry in design["components"].values() if entry[0] not in sizes}
+                     | {master for master in synthesized if master not in sizes})
     if unknown:
         print(f"check_floorplan: cannot run: no LEF size for {', '.join(unknown[:5])}")
         return 2
@@ -182,13 +237,21 @@ def main():
     macro_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in macros.values())
     target = float(settings["TARGET_UTIL"])
     planned = (float(settings["CELL_AREA_UM2"]) + float(settings["MACRO_AREA_UM2"])) / (core_w * core_h)
+    # The release's own figure adds what its synthesis, with scan flops,
+    # has over release 1.1's to the frozen cell area.
+    scan_cells = sum(number * (area_of(sizes, SCAN_TWINS.get(master, master)))
+                     for master, number in synthesized.items() if master not in (SLOT_MASTER, LLR_MASTER))
+    added = scan_cells - RELEASE_11_SCAN_CELLS_UM2
+    release = planned + added / (core_w * core_h)
     record("floorplan utilization", abs(planned - target) <= OUTLINE_TOLERANCE and abs(macro_area - float(settings["MACRO_AREA_UM2"])) < 1.0,
            f"{100 * planned:.1f}% (scan cells {float(settings['CELL_AREA_UM2']) / 1e6:.3f} mm2 and macros "
-           f"{macro_area / 1e6:.3f} mm2 over the core of {core_w * core_h / 1e6:.3f} mm2; target {100 * target:.0f}%)")
+           f"{macro_area / 1e6:.3f} mm2 over the core of {core_w * core_h / 1e6:.3f} mm2; target {100 * target:.0f}%); "
+           f"with the {added:,.0f} um2 of scan cells that this netlist adds to release 1.1's, {100 * release:.1f}%, "
+           f"release 1.1 {100 * RELEASE_11_FLOORPLAN:.1f}%")
     util = (cell_area + macro_area) / (core_w * core_h)
     record("placed utilization", abs(util - target) <= TARGET_UTIL_TOLERANCE,
            f"{100 * util:.1f}% (cells {cell_area / 1e6:.3f} mm2 with the placement's buffers; "
-           f"target {100 * target:.0f}% +- {100 * TARGET_UTIL_TOLERANCE:.0f})")
+           f"target {100 * target:.0f}% +- {100 * TARGET_UTIL_TOLERANCE:.0f}); release 1.1 {100 * RELEASE_11_PLACED:.1f}%")
     unplaced = [name for name, entry in design["components"].items() if entry[2] is None]
     record("placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[0]}" if unplaced else "all placed")
     if unplaced:
@@ -256,25 +319,45 @@ def main():
            f"signal {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, supply on "
            f"{', '.join(sorted(design['special_layers'])) or 'none'}")
 
-    # Slice registers
+    # Slice and collar registers
     row_height = sizes.get("sg13g2_inv_1", (0.0, 3.78))[1]
-    worst, moved, missing = 0.0, [], []
-    for name, x, y in slices:
-        name = name.replace("\\", "")
-        entry = design["components"].get(name)
-        if entry is None:
-            missing.append(name)
-            continue
-        shift = max(abs(entry[2] - float(x)), abs(entry[3] - float(y)))
-        worst = max(worst, shift)
-        if shift > row_height + 1e-6:
-            moved.append(f"{name} {shift:.2f} um")
-    record("slice registers", not moved and not missing,
-           f"{len(slices)} listed, largest move {worst:.2f} um (at most one row, {row_height} um)"
-           + (f"; {len(moved)} moved further, such as {moved[0]}" if moved else "")
-           + (f"; {len(missing)} missing, such as {missing[0]}" if missing else ""))
+    for label, listed in (("slice registers", slices), ("collar registers", collars)):
+        worst, moved, missing = 0.0, [], []
+        for name, x, y in listed:
+            name = name.replace("\\", "")
+            entry = design["components"].get(name)
+            if entry is None:
+                missing.append(name)
+                continue
+            shift = max(abs(entry[2] - float(x)), abs(entry[3] - float(y)))
+            worst = max(worst, shift)
+            if shift > row_height + 1e-6:
+                moved.append(f"{name} {shift:.2f} um")
+        record(label, not moved and not missing,
+               f"{len(listed)} listed, largest move {worst:.2f} um (at most one row, {row_height} um)"
+               + (f"; {len(moved)} moved further, such as {moved[0]}" if moved else "")
+               + (f"; {len(missing)} missing, such as {missing[0]}" if missing else ""))
+
+    # Controller in the centre column
+    bank_boxes = [component_box(macros[name], sizes) for name in banks]
+    middle = (core[0] + core[2]) / 2
+    column = (max([box[2] for box in bank_boxes if box[2] <= middle], default=middle),
+              min([box[0] for box in bank_boxes if box[0] >= middle], default=middle))
+    controller = {name: component_box(entry, sizes) for name, entry in cells.items()
+                  if CONTROLLER.match(name) and name in test_cells}
+    outside = [name for name, cell in controller.items()
+               if cell[0] < column[0] or cell[2] > column[1] or cell[1] < band[0] or cell[3] > band[1]]
+    record("controller", bool(controller) and not outside,
+           f"{len(controller)} cells in the column x {column[0]:.1f} to {column[1]:.1f}, "
+           f"y {band[0]:.1f} to {band[1]:.1f} between the LLR banks"
+           + (f"; {len(outside)} outside, such as {outside[0]}" if outside else ""))
 
     return report(results)
+
+
+def area_of(sizes, master):
+    width, height = sizes[master]
+    return width * height
 
 
 def natural(name):

@@ -7,10 +7,14 @@ design   = "design.json"
 # twice its time.
 patience = 2
 
+# The flow's build folder, which -D flow=FOLDER moves
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/scppm_dec.v"
-def   = "build/flow/results/ihp-sg13g2/scppm_dec/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/scppm_dec/base/6_final.gds"
+synth = "$flow/synth/scppm_dec.v"
+def   = "$flow/results/ihp-sg13g2/scppm_dec/base/6_final.def"
+gds   = "$flow/results/ihp-sg13g2/scppm_dec/base/6_final.gds"
 
 # ---------------------------------------------------------------
 # Modes
@@ -86,12 +90,11 @@ reason = "the register file has no wait states and answers OKAY, so HREADYOUT is
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
-          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[13]",
           "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
           "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
           "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the registers are words at word addresses with fields in write data bits 7 to 0; the transfer size and the sequential bit of HTRANS change nothing"
+reason = "the registers are words at word addresses with fields in write data bits 12 to 0 (bits 12 to 8 only in MBIST_CTRL); the transfer size and the sequential bit of HTRANS change nothing"
 
 # ---------------------------------------------------------------
 # Clock domain crossings
@@ -125,6 +128,23 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchroniser, and the tester holds core_rst_n high through shift and capture and changes it only with both clocks stopped"
+
+# ---------------------------------------------------------------
+# Goals of release 2.0
+# ---------------------------------------------------------------
+# A whole memory test keeps the running flag high for exactly 24,683
+# core cycles.
+[[goal]]
+figure = "bench_mbist_cycles"
+min    = 24683
+max    = 24683
+
+# The memory test is clock-gated while the decoder runs, so the
+# workload's power stays within 1% of release 1.1's 103.3 mW.
+[[goal]]
+figure = "power_mw"
+min    = 102.267
+max    = 104.333
 
 # ---------------------------------------------------------------
 # Decks

@@ -869,6 +869,16 @@ LLR registers in bit columns beside the SRAM pins that feed them, and
 every such register must end within one row of its site after detailed
 placement.
 
+The memory test's command-stage registers and fail flags of each
+collar are placed by a floorplan script in the rows beyond their
+macro's pin edge, at the columns of the pins that they drive or read,
+and must also end within one row of their sites. The controller is
+fenced in the centre column between the LLR banks. The reset
+synchronizer and its test bypass are fenced beside core_rst_n, because
+the collars' BIST_EN registers read the synchronized reset as data and
+would otherwise draw them towards the centre, which lengthens the
+capture mode's reset path from the pin (runs/021-mbist-layout.rst).
+
 14.3 Pins and power grid
 ------------------------
 

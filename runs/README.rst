@@ -43,6 +43,7 @@ macros in um2, without fill.
    018   018-eco-msb-first        ECO on 017, GDS   +0.066   0.000     +0.088   none         0      4,302,941
    019   019-release-signoff-both both, GDS, clean  +0.066   0.000     +0.088   7            0      4,302,941
    020   020-mutant-survivors-2.0 bench, mutants    none     none      none     none         none   none
+   021   021-mbist-layout         GDS (run D)       +0.052   0.000     +0.070   8            0      4,311,487
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,

@@ -123,3 +123,15 @@ unit-mbist:
 	$(UNIT_MBIST) --broken; test $$? -eq 1
 	grep -qE '^FAIL  wrong_address +MBIST_FAIL [^;]*$$' $(UNIT_BUILD)/mbist/poppy_broken.log
 	grep -qE '^FAIL  hidden_mask +MBIST_STATUS [^;]*; MBIST_FAIL [^;]*; first faulty read issued in cycle [0-9]+, expected 0$$' $(UNIT_BUILD)/mbist/poppy_broken.log
+
+# The bench's memory test run with its probes of the controller and the
+# BIST_EN pins, which sign-off's bench may not have; a controller that
+# holds BIST_EN one cycle longer must fail.
+PROBES_BUILD    ?= $(abspath $(TOOLS_DIR)/../build/probes)
+BENCH_PROBES     = BUILD_DIR=$(PROBES_BUILD) $(TOOLS_DIR)/run_bench_probes.sh
+
+.PHONY: bench-probes
+bench-probes:
+	$(BENCH_PROBES)
+	$(BENCH_PROBES) --broken; test $$? -eq 1
+	grep -q '^BENCH FAIL: .*BIST_EN pin' $(PROBES_BUILD)/broken/poppy.log

@@ -53,7 +53,7 @@ floorplan-faults: $(PLACED_DEF)
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar model-mbist unit-mbist flow floorplan-faults flow-chains flow-reset-sim
+ci: function model-calendar model-mbist unit-mbist bench-probes flow floorplan-faults flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -29,6 +29,14 @@ Release 1.1 is release 1.0's layout with a metal-only ECO that sends the
 data words most significant bit first (run 018). Section 10 gives what
 changes for the chip.
 
+Release 2.0 adds the memory test of section 8.2 and takes release 1.1's
+bit order into its RTL. It is a new layout in release 1.1's outline,
+with the same pins, and is handed over from the release run 022 (record
+runs/022-release-2.0-signoff.rst). Section 11 gives what changes for the
+chip and release 2.0's own figures. The figures of sections 2 to 7 and
+9 are those of release 1.0's layout (run 017) where section 11 does not
+give release 2.0's.
+
 2. Views
 ========
 
@@ -641,4 +649,56 @@ two are equal, so the chip's floorplan and LEF stay as they are. The
 GDS, netlist, SPEFs, SDCs and timing models of release 1.1 replace
 those of release 1.0. The block's slack at the ports and at its worst
 paths is that of release 1.0 (run 018, section 5).
+
+11. Release 2.0
+===============
+
+Release 2.0 keeps every pin of release 1.1: names, places, layers,
+timing budgets and loads, and the outline of 2,576.16 x 2,407.86 um.
+``doc/pin_table.rst``, written again from release 2.0's final DEF by
+``make pin-table``, is unchanged. The supply pins, the clocks and
+resets, the scan ports and modes and the throughput and latency are
+those of release 1.1. The data words are sent most significant bit
+first, as in release 1.1.
+
+The chip sees these changes:
+
+- four registers at 0x02C to 0x038 (MBIST_CTRL, MBIST_STATUS,
+  MBIST_FAIL, REVISION), where releases 1.x read zero, and STATUS bit 5
+  (RECEIVING);
+- a memory test that holds slot_ready low while it is pending at beat 1
+  and while it runs (section 8.2);
+- a new layout, so the GDS, LEF, routed netlist, SPEFs, SDCs and timing
+  models of release 2.0 replace those of release 1.1, and the block's
+  own figures below replace those of run 017.
+
+Release 2.0's own figures, from the release run 022, are given in the
+table below. The block's timing views, SPEFs and SDCs of release 2.0
+are built by ``make views`` as in section 2.
+
+.. table:: Figures of release 2.0, run 022
+
+   ============================ ================================================
+   Figure                       Value
+   ============================ ================================================
+   cells, registers             134,468 synthesized, 24,484 registers; 127,470
+                                cells by sign-off's count, buffers and ties aside
+   utilization                  66.0% at the floorplan, 68.9% placed
+   setup and hold               +0.052 ns (slow) and +0.084 ns (fast) in every
+                                mode
+   IR drop                      VDD 0.079%, VSS 0.038%, at the assumed chip
+                                grid of section 5.2
+   power                        104.18 mW, workload run, func, typical corner
+   scan chains                  16 of 1,530 or 1,531 registers, one lockup latch
+   SRAM clock lead              0.42 to 0.97 ns, but 0.010 ns at slot macro S5
+   DRC, LVS                     clean on the kit's main rules; extra rules not
+                                run to the end; no metal fill
+   ============================ ================================================
+
+The kit's extra DRC rules were not run to the end on release 2.0's GDS
+(run 022, section 4), so the chip must run them over the block's area,
+and the metal fill and density check stay with the chip as in section 9.
+The rtl check of sign-off is listed in signoff/pending with its cause
+open (run 022, section 4); the equivalence of the final netlist and the
+RTL was proved by the flow's equivalence proof.
 

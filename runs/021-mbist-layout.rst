@@ -47,25 +47,28 @@ slack,electrical`` on the routed layout.
 
 .. table:: Layout runs of release 2.0
 
-   ===== ================================= ========= ========= ==========================================
-   Run   Placement of the test cells       Setup     Hold      Sign-off slack and electrical
-   ===== ================================= ========= ========= ==========================================
-   A     collar registers fixed, controller +0.046   +0.085    recovery in capture -0.563 ns (32
-         fenced                                                endpoints), all else passed, 28 of 28
-                                                               electrical
-   B     as A, gates of each collar fenced  -0.782   +0.082    not run
-         beside it, reset synchronizer
-         fenced
-   C     as B, comparators left out of the  -0.233   +0.063    setup -0.233 ns, 3 pins over 300 fF
-         collar fences
-   C2    as C, second placement seed        -0.818   +0.073    not run
-   D     as A, reset synchronizer fenced    +0.052   +0.070    63 of 63 slack items, 28 of 28 electrical,
-         beside core_rst_n                                     recovery in capture +1.281 ns
-   ===== ================================= ========= ========= ==========================================
+   ===== =============================== ========= ========= ==========================================
+   Run   Change                          Setup     Hold      Sign-off slack and electrical
+   ===== =============================== ========= ========= ==========================================
+   A     collar registers fixed,         +0.046    +0.085    recovery in capture -0.563 ns (32
+         controller fenced                                   endpoints), all else passed, 28 of 28
+                                                             electrical
+   B     as A, timing repair also in     -0.782    +0.082    not run
+         the capture mode
+   C     as A, reset synchronizer        -0.233    +0.063    setup -0.233 ns, 3 pins over 300 fF
+         fenced, gates of each collar
+         fenced beside it (comparators
+         left out)
+   D     as A, reset synchronizer        +0.052    +0.070    63 of 63 slack items, 28 of 28
+         fenced beside core_rst_n                            electrical, recovery in capture
+                                                             +1.281 ns
+   ===== =============================== ========= ========= ==========================================
 
 Run A used the RTL of commit 116474c, whose clock gates took the reset
 as part of their enable; runs B to D used commit 6abe251's, which
-removed that term.
+removed that term. The figures of runs A to C are read from their logs
+in the flow's build folders, and those of the seed study in section 4
+from the same runs' route checks.
 
 3. Capture recovery
 ===================
@@ -90,19 +93,36 @@ bypass in a small region beside core_rst_n on the west edge, as the
 placer had left them in release 1.1, and run D met the item by
 +1.281 ns.
 
-4. Fences around the collars
-============================
+4. Placement seed and collar fences
+===================================
 
-Runs B and C also fenced the gates of each collar at its macro, to
-keep them out of the engines' strips. Both missed setup on the inner
-lane loops of engine 3 by 0.23 to 0.78 ns, and run C broke the
-capacitance limit on three lane outputs (313.3 fF against 300). A
-second placement seed of run C (C2) missed by 0.82 ns, while release
-1.1 with the same second seed met by +0.308 ns, so the misses came from
-the fences, which took rows from the strips next to the slot macros.
-The collar fences were dropped. In run D the gates of each collar are
-placed freely, and only the registers that the specification places at
-the pins are fixed there.
+Run B's repair in the capture mode was taken back. Run C fenced the
+gates of each collar at its macro, to keep them out of the engines'
+strips, and missed setup on the inner lane loops of engine 3. The same
+variants were also run with a second placement seed (``-random_seed
+2``), with the results below, on the route check.
+
+.. table:: Runs with the second placement seed
+
+   ============================================ =========
+   Variant                                      Setup
+   ============================================ =========
+   large collar fences                          -0.818
+   no collar fences (run D's flow)              -0.201
+   small collar fences, comparators left out    +0.271
+   release 1.1                                  +0.308
+   ============================================ =========
+
+The inner lane loops, which had 0.05 to 0.07 ns of margin in release
+1.x, move by several tenths of a nanosecond from seed to seed, so one
+run of each variant does not tell them apart. Run D's flow was kept
+because it met every timing and electrical item at the flow's own seed,
+and the result is exact from a clean checkout. Its collars' gates are
+placed freely: 36 of the 720 collar cells (the select and decode gates
+in front of each command stage) lie up to 1,056 um from their macro,
+drawn towards the controller. This is listed as a weakness of the
+layout, not checked by the floorplan check, which holds only the
+registers that the specification places at the pins.
 
 5. Run D
 ========
@@ -122,6 +142,14 @@ Run D is the flow of commit c352f40. Its figures are given below.
                   their sites; 271 controller cells in the centre column
    equivalence    final netlist equal to the RTL (exit 0)
    cell area      4,311,487 um2 with macros (release 1.1 4,302,941)
+
+The SRAM clock step reached leads of 0.42 to 0.97 ns ahead of the
+registers' mean arrival on thirteen of the fourteen clock pins, but only
+0.010 ns on slot macro S5 (0.47 ns in release 1.x), farthest from the
+clock port. Its read paths still meet setup, since the worst setup
+path of the layout (+0.052 ns) is on the inner lane loops, but S5 has
+lost the early clock that the specification plans (section 14.4); this
+is listed as a weakness.
 
 The layout was then rebuilt from a clean checkout of the same commit
 in the release run (runs/022-release-2.0-signoff.rst).

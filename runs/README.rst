@@ -44,6 +44,7 @@ macros in um2, without fill.
    019   019-release-signoff-both both, GDS, clean  +0.066   0.000     +0.088   7            0      4,302,941
    020   020-mutant-survivors-2.0 bench, mutants    none     none      none     none         none   none
    021   021-mbist-layout         GDS (run D)       +0.052   0.000     +0.070   8            0      4,311,487
+   022   022-release-2.0-signoff  GDS, clean        +0.052   0.000     +0.070   8            0      4,311,487
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,

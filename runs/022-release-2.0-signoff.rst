@@ -16,8 +16,10 @@ the flow to GDS with the routed ECO stage, ran the project's own
 checks, built the hand-off views and then the whole sign-off. It
 started at 05:29:31 and ended at 06:34:02, in 3,871 s (1 h 5 min), with
 exit status 2, because the whole sign-off ended **SIGNOFF FAIL** on its
-rtl check (section 4). A CI dry run of the same commit ran beside it
-from 05:30 to 06:03, and a second one, of a later commit, from 06:03.
+rtl check (section 4). A CI dry run of the same commit (fresh clone, empty HOME, ``.ci/run``)
+ran beside it from 05:30 to 06:03 and passed in 1,948 s, and a second
+one, of commit 4e0bcad, which adds the probe build of the mbist run to
+``make ci``, ran from 06:03 to 06:41 and passed in 2,298 s.
 
 The synthesis (134,468 cells, 24,484 registers) and the final DEF
 (SHA-256 6ce6b3f3a41e9465...) are those of run 021's run D, built from

@@ -142,11 +142,11 @@ the floorplan check (which must also miss a wider die and a turned
 macro), the early sign-off, the route check, the equivalence proof of
 the final netlist, the scan chain checks and integrity simulation, and
 the four-state reset simulation. `.ci/run` installs what it needs and
-runs `make ci`. On a fresh clone of commit c352f40 with an
-empty HOME it passed in 32 minutes (1,948 s) on this machine of 15
-cores and 48 GB, with the release run of release 2.0 beside it
-(runs/022-release-2.0-signoff.rst); the probe build, which later
-commits add to it, takes one more minute.
+runs `make ci`. On fresh clones with an empty HOME, on
+this machine of 15 cores and 48 GB, it passed for commit c352f40 in 32
+minutes (1,948 s) and for commit 4e0bcad, which adds the probe build, in
+38 minutes (2,298 s), each with the release run of run 022 beside it
+for part of the time.
 
     make signoff SIGNOFF_ARGS=--record
 

@@ -540,8 +540,8 @@ with both clocks running and both resets released.
    port, and MBIST_FAIL the collar, element, background, pass and
    address of the first failing read.
 #. Run the comparator check once for each collar n from 0 to 13: write
-   MBIST_CTRL = 0x2 | n << 8, then MBIST_CTRL = 0x3 | n << 8, and poll
-   as above. Each check takes 524 cycles (4 us) and passes when DONE
+   MBIST_CTRL = 0x3 | n << 8 (START and CHECK), and poll as above. A
+   later whole test is started with CHECK clear (MBIST_CTRL = 0x1). Each check takes 524 cycles (4 us) and passes when DONE
    and FAIL are set, the fail map holds only bit 16 + n, and MBIST_FAIL
    reads ``0x8000_9000 | n << 24 | pass << 16`` (pass 1 for n = 10 to
    13). This shows that every comparator and fail flag can report a

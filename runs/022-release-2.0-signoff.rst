@@ -131,8 +131,14 @@ against the RTL ended EQUIVALENT (exit 0), and sign-off's equiv check
 proved every register and macro input equal to the synthesized
 netlist. The outer decoder's RTL is unchanged since release 1.0, whose
 release runs passed this check. The cause was not found before the
-release, and both items stand in signoff/pending. The check was started
-again alone on the same build after the run (section 5).
+release, and both items stand in signoff/pending. The check was run
+again alone on the same build after the run (``--only rtl``, 778 s) and
+gave the same two failures with the same counts, so the result does not
+depend on the load of the machine. A copy of the configuration that
+listed the outer decoders' registers under ``[[retimed]]`` (``--only
+rtl``, 684 s) still failed, on 527 of 16,714 registers and 552 macro
+inputs, with 8,322 registers unpaired on each side, so that entry was
+not kept.
 
 The kit's extra DRC rules were started at 05:50 on the release run's
 GDS with ``make drc-extra``, at the lowest priority, and stopped at
@@ -145,5 +151,3 @@ to the end on release 2.0's layout.
 
 - The kit's extra DRC rules and metal density, as above and in the
   README.
-- The rtl check alone, started after the run: see the README for its
-  result where it is given.

@@ -40,7 +40,7 @@ below.
                1,680 slice and 168 collar registers at their sites
    route       0 router markers, 0 unrouted nets; setup worst 0.052 ns
                (func, slow), hold worst 0.070 ns (func, fast); 9 passed
-   equivalence eqcheck: exit 0, final netlist equal to the RTL
+   equivalence the flow's proof: exit 0, final netlist equal to the RTL
    chains      14 of 14; 16 chains of 1,530 or 1,531, 24,484 stages, one
                lockup latch; CHAIN PASS in both simulators, the copy
                with two stages swapped fails

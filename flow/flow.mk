@@ -36,7 +36,7 @@ FLOW_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 
 # Hook scripts by the stage that sources them
 PLACE_HOOKS     = $(addprefix $(FLOW_REPO)/flow/,floorplan.tcl pins.tcl scan_swap.tcl slices.tcl pdn.tcl \
-                                                 tracks.tcl fastroute.tcl test_place.tcl scan_stitch.tcl place_repair.tcl)
+                                                 tracks.tcl fastroute.tcl site_rows.tcl test_place.tcl scan_stitch.tcl place_repair.tcl)
 CTS_HOOKS       = $(addprefix $(FLOW_REPO)/flow/,post_cts.tcl sram_clock.tcl)
 
 include $(FLOW_REPO)/tools/tools.mk

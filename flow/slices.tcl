@@ -39,6 +39,8 @@ interp recursionlimit {} 20000
 # ---------------------------------------------------------------
 # Both searches keep their results by net and stage count, since the
 # cones of neighbouring registers share most of their logic.
+source [file join [file dirname [info script]] site_rows.tcl]
+
 namespace eval slice {
     variable fanin
     variable fanout
@@ -109,10 +111,6 @@ proc slice::sinks {net stages dbu} {
     set fanout($key) [lsort -unique $found]
 }
 
-proc slice::median {values} {
-    set sorted [lsort -real $values]
-    lindex $sorted [expr {[llength $sorted] / 2}]
-}
 
 # ---------------------------------------------------------------
 # Registers by engine and pattern
@@ -182,7 +180,7 @@ dict for {key insts} $registers {
         foreach pin $pins { dict incr count [lindex $pin 0] }
         set macro [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
         set xs [lmap pin $pins { expr {[lindex $pin 0] eq $macro ? [lindex $pin 1] : [continue]} }]
-        lappend placed [list $inst $macro [slice::median $xs] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+        lappend placed [list $inst $macro [site_rows::median $xs] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
     }
     if {![llength $placed]} {
         error "slices: no register of engine $engine matching $pattern reaches a $kind pin within $max_stages stages"
@@ -234,31 +232,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc slice::free {lx ly ux uy boxes} {
-    foreach box $boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {$lx < $bx2 && $ux > $bx1 && $ly < $by2 && $uy > $by1} { return 0 }
-    }
-    return 1
-}
 
-# Rows beyond the pin edge, nearest first.
-proc slice::rows_beside {block macro max_rows} {
-    set inst [$block findInst $macro]
-    set box  [$inst getBBox]
-    set pins_up [expr {[$inst getOrient] eq "MX"}]
-    set rows {}
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]} continue
-        if {$pins_up && [$rbox yMin] >= [$box yMax]} {
-            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
-        } elseif {!$pins_up && [$rbox yMax] <= [$box yMin]} {
-            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
-        }
-    }
-    lrange [lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }] 0 [expr {$max_rows - 1}]
-}
 
 set rows_of  {}
 set occupied {}
@@ -268,7 +242,7 @@ foreach target [lsort -real -index 2 $targets] {
     set width [[$inst getMaster] getWidth]
     set done 0
     if {![dict exists $rows_of $macro]} {
-        dict set rows_of $macro [slice::rows_beside $block $macro $max_rows]
+        dict set rows_of $macro [site_rows::beside $block [$block findInst $macro] $max_rows]
     }
     foreach row [dict get $rows_of $macro] {
         set rbox  [$row getBBox]
@@ -283,8 +257,8 @@ foreach target [lsort -real -index 2 $targets] {
             set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
             set ux [expr {$x + $width}]
             if {$x < [$rbox xMin] || $ux > [$rbox xMax]} continue
-            if {![slice::free $x [$rbox yMin] $ux [$rbox yMax] $blockages]} continue
-            if {![slice::free $x [$rbox yMin] $ux [$rbox yMax] [dict get $occupied $row_key]]} continue
+            if {![site_rows::free $x [$rbox yMin] $ux [$rbox yMax] $blockages]} continue
+            if {![site_rows::free $x [$rbox yMin] $ux [$rbox yMax] [dict get $occupied $row_key]]} continue
             $inst setOrient [$row getOrient]
             $inst setLocation $x [$rbox yMin]
             $inst setPlacementStatus FIRM

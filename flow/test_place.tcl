@@ -20,6 +20,8 @@ set max_rows   40
 # cells without pushing them out.
 set fence_fill 0.5
 
+source [file join [file dirname [info script]] site_rows.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -81,10 +83,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc test_median {values} {
-    set sorted [lsort -real $values]
-    lindex $sorted [expr {[llength $sorted] / 2}]
-}
 
 # A register whose pins were optimized away, such as the port bit of a
 # one-port collar, takes the middle column of its collar.
@@ -106,7 +104,7 @@ foreach inst [$block getInsts] {
         lappend orphans [list $inst $prefix]
         continue
     }
-    set column [test_median [lmap iterm $own { expr {[[$iterm getBBox] xCenter] / double($dbu)} }]]
+    set column [site_rows::median [lmap iterm $own { expr {[[$iterm getBBox] xCenter] / double($dbu)} }]]
     set macro  [[lindex $own 0] getInst]
     lappend targets [list $inst $macro $column $prefix]
     dict lappend columns $prefix [list $macro $column]
@@ -120,7 +118,7 @@ foreach orphan $orphans {
         error "test_place: no register of the collar under $prefix reaches a pin of its macro"
     }
     set found [dict get $columns $prefix]
-    lappend targets [list $inst [lindex $found 0 0] [test_median [lmap entry $found { lindex $entry 1 }]] $prefix]
+    lappend targets [list $inst [lindex $found 0 0] [site_rows::median [lmap entry $found { lindex $entry 1 }]] $prefix]
 }
 if {[llength $orphans]} {
     puts "test_place: [llength $orphans] collar registers reach no macro pin and take their collar's middle column"
@@ -145,30 +143,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc test_free {lx ly ux uy boxes} {
-    foreach box $boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {$lx < $bx2 && $ux > $bx1 && $ly < $by2 && $uy > $by1} { return 0 }
-    }
-    return 1
-}
 
-# Rows beyond the macro's pin edge, nearest first
-proc test_rows {block macro max_rows} {
-    set box [$macro getBBox]
-    set pins_up [expr {[$macro getOrient] eq "MX"}]
-    set rows {}
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]} continue
-        if {$pins_up && [$rbox yMin] >= [$box yMax]} {
-            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
-        } elseif {!$pins_up && [$rbox yMax] <= [$box yMin]} {
-            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
-        }
-    }
-    lrange [lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }] 0 [expr {$max_rows - 1}]
-}
 
 set rows_of {}
 set report  {}
@@ -177,7 +152,7 @@ foreach target [lsort -real -index 2 $targets] {
     lassign $target inst macro column prefix
     set width [[$inst getMaster] getWidth]
     if {![dict exists $rows_of $macro]} {
-        dict set rows_of $macro [test_rows $block $macro $max_rows]
+        dict set rows_of $macro [site_rows::beside $block $macro $max_rows]
     }
     set done 0
     foreach row [dict get $rows_of $macro] {
@@ -191,7 +166,7 @@ foreach target [lsort -real -index 2 $targets] {
             set x  [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
             set ux [expr {$x + $width}]
             if {$x < [$rbox xMin] || $ux > [$rbox xMax]} continue
-            if {![test_free $x $y $ux [$rbox yMax] $blocked] || ![test_free $x $y $ux [$rbox yMax] $taken]} continue
+            if {![site_rows::free $x $y $ux [$rbox yMax] $blocked] || ![site_rows::free $x $y $ux [$rbox yMax] $taken]} continue
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM

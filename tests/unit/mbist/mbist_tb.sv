@@ -7,12 +7,11 @@
 module mbist_tb;
 
   import sram_fault_pkg::*;
-
-  localparam logic [11:0] REG_CTRL         = 12'h004;
-  localparam logic [11:0] REG_STATUS       = 12'h014;
-  localparam logic [11:0] REG_MBIST_CTRL   = 12'h02C;
-  localparam logic [11:0] REG_MBIST_STATUS = 12'h030;
-  localparam logic [11:0] REG_MBIST_FAIL   = 12'h034;
+  import scppm_tb_pkg::REG_CTRL;
+  import scppm_tb_pkg::REG_STATUS;
+  import scppm_tb_pkg::REG_MBIST_CTRL;
+  import scppm_tb_pkg::REG_MBIST_STATUS;
+  import scppm_tb_pkg::REG_MBIST_FAIL;
 
   localparam logic [31:0] TAKEN_SEQ_BITS   = 32'h0000_0300;
   localparam longint      BIST_EN_CYCLES   = 24681;

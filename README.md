@@ -153,7 +153,7 @@ for part of the time.
 rebuilds the layout from a clean checkout to GDS, runs the own checks,
 builds the hand-off views (`make views`) and runs the whole sign-off
 into `build/signoff/full/`; `--record` writes its figures into
-`runs/signoff.csv`. On a clean checkout of commit c352f40 it took 1 h 5 min (3,871 s, run 022) on this machine, with a CI dry run beside it. The whole sign-off needs about 31 GB
+`runs/signoff.csv`. On a clean checkout of commit c352f40 it took 1 h 5 min (3,871 s, run 022) on this machine, with a CI dry run beside it. Two later commits share placement helpers between `flow/slices.tcl` and `flow/test_place.tcl` and register offsets between the benches; a flow of the later commit gave the same slice and collar lists and the same placement figures as run 022, but was stopped by a full disk before routing, so its final DEF was not compared. The whole sign-off needs about 31 GB
 of memory at its DRC and LVS steps. `make drc-extra` runs the kit's
 extra DRC rules on the layout, and `make pin-table` writes the pin
 table of the integration notes from the final DEF.

@@ -8,7 +8,10 @@
 # and the reset synchronizer one beside the reset pin. The list of
 # fixed registers goes to COLLAR_REPORT.
 
-set collar_pattern     {^(.*)/u_collar/(cmd_|fail_)}
+# The command stage goes by cmd_ or, where a register drives the
+# collar's output straight, by that output's bist_ name. The fail flags
+# are fail_a and fail_b, or fail in a one-port collar.
+set collar_pattern     {^(.*)/u_collar/(cmd_|bist_|fail)}
 set controller_pattern {^u_mem_test/}
 set reset_pattern      {^u_core_reset/}
 set reset_port         core_rst_n
@@ -92,7 +95,7 @@ set columns {}
 foreach inst [$block getInsts] {
     if {![regexp $collar_pattern [test_name $inst] -> prefix kind]} continue
     if {![test_flop $inst]} continue
-    if {$kind eq "cmd_"} {
+    if {$kind ne "fail"} {
         set net  [[$inst findITerm Q] getNet]
         set pins [expr {$net eq "NULL" ? {} : [test_macro_pins $net 1 0]}]
     } else {

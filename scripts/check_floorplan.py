@@ -39,6 +39,7 @@ WEST_PORTS = re.compile(r"^(slot_\w+|core_clk|core_rst_n|scan_in|scan_en|scan_mo
 EAST_PORTS = re.compile(r"^(dec_\w+|ahb_\w+|scan_out)$")
 SIGNAL_LAYERS = ("Metal2", "TopMetal1")
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
+FLOP_PATTERN = re.compile(r"^sg13g2_s?df")
 # DEF names of the orientations: N is R0, FS is MX.
 PINS_UP = "FS"
 PINS_DOWN = "N"
@@ -333,10 +334,19 @@ def main():
             worst = max(worst, shift)
             if shift > row_height + 1e-6:
                 moved.append(f"{name} {shift:.2f} um")
-        record(label, not moved and not missing,
+        # Every flip-flop of a collar is fixed at its macro's pins,
+        # whatever name synthesis gave it.
+        unlisted = []
+        if label == "collar registers":
+            names = {name.replace("\\", "") for name, _, _ in listed}
+            unlisted = sorted((name for name, entry in design["components"].items()
+                               if COLLAR.match(name) and FLOP_PATTERN.match(entry[0]) and name not in names),
+                              key=natural)
+        record(label, not moved and not missing and not unlisted,
                f"{len(listed)} listed, largest move {worst:.2f} um (at most one row, {row_height} um)"
                + (f"; {len(moved)} moved further, such as {moved[0]}" if moved else "")
-               + (f"; {len(missing)} missing, such as {missing[0]}" if missing else ""))
+               + (f"; {len(missing)} missing, such as {missing[0]}" if missing else "")
+               + (f"; {len(unlisted)} collar flip-flops not listed, such as {unlisted[0]}" if unlisted else ""))
 
     # Controller in the centre column
     bank_boxes = [component_box(macros[name], sizes) for name in banks]

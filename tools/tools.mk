@@ -46,7 +46,7 @@ $(EQCHECK_DIR)/passed: $(FLOW_RESULTS)/6_final.gds $(FLOW_NETLIST) $(TOOLS_DIR)/
                        $(TOOLS_DIR)/eqcheck/remove_ports.py
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)
-	gatesyn ref --top scppm_dec --names slang $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port $(EQCHECK_SCAN) \
+	gatesyn ref --top scppm_dec $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port $(EQCHECK_SCAN) \
 	    --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/reference.v \
 	    $$(cat $(FLOW_BUILD)/synth/files.txt) > $(EQCHECK_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQCHECK_DIR)/reference.log; false)

@@ -31,8 +31,8 @@ changes for the chip.
 
 Release 2.0 adds the memory test of section 8.2 and takes release 1.1's
 bit order into its RTL. It is a new layout in release 1.1's outline,
-with the same pins, and is handed over from the release run 022 (record
-runs/022-release-2.0-signoff.rst). Section 11 gives what changes for the
+with the same pins, and is handed over from the release run 024 (record
+runs/024-release-2.0-signoff.rst), which rebuilt run 022's layout. Section 11 gives what changes for the
 chip and release 2.0's own figures. The figures of sections 2 to 7 and
 9 are those of release 1.0's layout (run 017) where section 11 does not
 give release 2.0's.
@@ -578,8 +578,8 @@ chip, are given in the table below.
    ========================= ==================================================== ==========================================
    metal density and fill    the flow inserts no metal fill, and sign-off runs    metal fill in the block's area and the
                              the kit's density rules only on request after fill   density check of the chip
-   the kit's extra DRC rules sign-off leaves them out at this size (see below)    the extra rules, if the run below is not
-                                                                                  clean
+   the kit's extra DRC rules sign-off leaves them out at this size (see below)    nothing for release 2.0, whose run below
+                                                                                  is clean
    memory test of the        the built-in test reaches the arrays through the     the known-answer decode of section 8.2
    functional SRAM pins      BIST pins only, and the coverage of the              in the chip's production test
                              known-answer decode is not measured
@@ -627,6 +627,12 @@ Metal5 and Via1 to Via4. On release 1.0's own GDS three of the decks
 did not finish (run 017), so a chip that takes release 1.0 should run
 the extra rules over the block's area itself.
 
+On release 2.0's GDS (the layout of runs 022 and 024, GDS SHA-256
+af1cf851...), ``make drc-extra`` ran every deck to its end in 2 h 34 min
+(9,254 s), beside the probes and layout flows of run 023: sign-off's DRC check
+with the extra rules on passed with 862 rules and no marker
+(runs/024-release-2.0-signoff.rst, section 5).
+
 10. Release 1.1
 ===============
 
@@ -672,11 +678,11 @@ The chip sees these changes:
   models of release 2.0 replace those of release 1.1, and the block's
   own figures below replace those of run 017.
 
-Release 2.0's own figures, from the release run 022, are given in the
-table below. The block's timing views, SPEFs and SDCs of release 2.0
-are built by ``make views`` as in section 2.
+Release 2.0's own figures, from the release run 024 (the same layout as
+run 022), are given in the table below. The block's timing views, SPEFs
+and SDCs of release 2.0 are built by ``make views`` as in section 2.
 
-.. table:: Figures of release 2.0, run 022
+.. table:: Figures of release 2.0, run 024
 
    ============================ ================================================
    Figure                       Value
@@ -691,14 +697,16 @@ are built by ``make views`` as in section 2.
    power                        104.18 mW, workload run, func, typical corner
    scan chains                  16 of 1,530 or 1,531 registers, one lockup latch
    SRAM clock lead              0.42 to 0.97 ns, but 0.010 ns at slot macro S5
-   DRC, LVS                     clean on the kit's main rules; extra rules not
-                                run to the end; no metal fill
+   DRC, LVS                     clean on the kit's main and extra rules; no
+                                metal fill
    ============================ ================================================
 
-The kit's extra DRC rules were not run to the end on release 2.0's GDS
-(run 022, section 4), so the chip must run them over the block's area,
-and the metal fill and density check stay with the chip as in section 9.
-The rtl check of sign-off is listed in signoff/pending with its cause
-open (run 022, section 4); the equivalence of the final netlist and the
-RTL was proved by the flow's equivalence proof.
+The kit's extra DRC rules ran to the end on release 2.0's GDS with no
+marker (section 9), and the metal fill and density check stay with the chip as in section 9.
+Sign-off's rtl check is listed in signoff/pending: synthesis names the
+bits of some unpacked arrays by element, where the check's RTL reading
+counts over the whole array, and 692 registers of the outer decoders
+find no partner (run 023). The equivalence of the final netlist and the
+RTL is proved by the flow's equivalence proof, and sign-off's equiv
+check proves the final netlist equal to the synthesized one.
 

@@ -45,6 +45,8 @@ macros in um2, without fill.
    020   020-mutant-survivors-2.0 bench, mutants    none     none      none     none         none   none
    021   021-mbist-layout         GDS (run D)       +0.052   0.000     +0.070   8            0      4,311,487
    022   022-release-2.0-signoff  GDS, clean        +0.052   0.000     +0.070   8            0      4,311,487
+   023   023-rtl-check-names      GDS, not kept     -0.835   -15.584   +0.060   19           0      4,347,966
+   024   024-release-2.0-signoff  GDS, clean        +0.052   0.000     +0.070   8            0      4,311,487
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -67,6 +69,10 @@ overflow, timed on OpenROAD's extraction at sign-off's corner loads.
 Run 019 rebuilt both releases from a clean checkout of commit 27ec5d0
 with one ``make signoff`` call, exactly, and ran both whole sign-offs;
 its figures are those of runs 017 and 018.
+Run 023 traced sign-off's rtl check failure to register names, built
+the layout of a renamed netlist (its last flow is given) and kept
+release 2.0 on run 022's netlist. Run 024 rebuilt run 022's layout from
+a clean checkout and is the release run of release 2.0.
 Hold before the tree is shown as the placement left it, since it is
 repaired after the tree.
 

@@ -128,7 +128,7 @@ already had the least margin in run 022 (+0.052 ns).
 6. Decision
 ===========
 
-With less than two hours of the session left, a closure of the renamed
+In the time left before the release, a closure of the renamed
 netlist (a new placement of the lane loops and a new release run) could
 not be finished and checked. Release 2.0 therefore keeps run 022's
 netlist and layout (commit 07e1139 restores the default names), and the

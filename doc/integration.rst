@@ -560,10 +560,17 @@ decoded by the bench run ``test=mbist`` after a memory test.
 A test leaves every array holding zeros and both slot buffers free,
 and the next codeword decodes exactly as after a core reset. A core
 reset stops a test at once, and a fabric reset alone lets it finish
-(interface description, section 5.3). In flight the test can run
-between codewords at any time that the link can spare one codeword
-period of 252 us, since the test takes 190 us after the decoder has
-drained.
+(interface description, section 5.3).
+
+In flight the test can run in a gap of two codeword periods in the
+link (504 us at the full rate, 1,008 us at half rate). The START is
+held until the codeword received before the gap has been decoded and
+sent, up to 27,000 cycles (208 us) after its last beat with dec_ready
+high, and the test then runs for 24,683 cycles (190 us). The test
+therefore ends within 51,683 cycles (398 us) of that beat, which is
+longer than one codeword period of 32,760 cycles. With two engines the
+decoding takes up to 54,000 cycles, and the test ends within 78,683
+cycles (605 us), longer than one half-rate period of 65,520 cycles.
 
 9. Checks not run
 =================

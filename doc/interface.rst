@@ -93,7 +93,10 @@ releases.
    3:1      0
    7:4      iterations run, 1 to 10
    8        1 when a framing error dropped data since the previous
-            status word (or since the core reset)
+            status word (or since the core reset). An error found
+            between the offer of a codeword's first data word and that
+            of its status word is reported in that status word or in
+            the next one, never in both.
    15:9     0
    31:16    sequence number, 0 for the first codeword after a core reset
    ======== ============================================================
@@ -117,7 +120,10 @@ decisions of the last iteration run, bit-exact with the reference model
 
 With four engines an iteration takes at most 2,600 cycles, and the last
 word of a codeword leaves at most 27,000 cycles after its last beat
-while dec_ready stays high and the decoder was idle at that beat.
+while dec_ready stays high and the decoder was idle at that beat. With
+two engines, at half the link rate, an iteration takes at most 5,200
+cycles and the last word leaves at most 54,000 cycles after the last
+beat under the same conditions.
 
 3.3 Back-pressure
 -----------------
@@ -128,8 +134,9 @@ so reception continues until both are busy. A buffer is freed when its
 codeword's last inner half ends, which is one outer half (about 1,400
 cycles) before that codeword's first output word. slot_ready can
 therefore stay low at beat 1 for as long as dec_ready holds the output
-back, plus the decoding time of one codeword (at most 27,000 cycles).
-No codeword is lost or changed by back-pressure.
+back, plus the decoding time of one codeword (at most 27,000 cycles,
+and 54,000 with two engines). No codeword is lost or changed by
+back-pressure.
 
 4. Register interface
 =====================
@@ -143,9 +150,9 @@ ahb_hsel, ahb_htrans[1] and ahb_hready are high at a rising edge of
 ahb_hclk. Every access is treated as a 32-bit access at the word
 address ahb_haddr[11:2]. A read returns the register's value in its
 data phase, and a read right after a write to the same register returns
-the value written. Outside a read's data phase ahb_hrdata has no fixed
-value. It shows the register at the word address of the last transfer
-taken, read or write, and the ID register after a fabric reset.
+the value written. Outside a read's data phase ahb_hrdata shows the
+register at the word address of the last transfer taken, read or
+write, and the ID register after a fabric reset.
 
 4.2 Register map
 ----------------
@@ -187,7 +194,8 @@ reception is completed.
 STATUS bits are given in the table below. Bit 0 comes from the
 synchronized core reset state. The other bits come from the last status
 word received from the core and keep their values while the core is in
-reset.
+reset. A core reset clears bits 11:8 and 12, which read 0 once the
+core's first status word after the release arrives.
 
 .. table:: STATUS
 
@@ -198,8 +206,11 @@ reset.
    1        CONFIG_TAKEN, the core has taken a configuration word
    2        DECODING, a codeword is being decoded or sent
    5        RECEIVING, beat 1 of a codeword has been accepted and its
-            last beat has not
-   4:3      busy flags of slot buffers 1 and 0
+            last beat has not, or beats are being dropped after a
+            missing slot_last (section 2.3)
+   4:3      busy flags of slot buffers 1 and 0. A codeword fills
+            buffer 0 if it is free when beat 1 is accepted, and
+            buffer 1 otherwise.
    11:8     iterations of the last codeword sent
    12       CRC result of the last codeword sent
    ======== ============================================================
@@ -311,7 +322,8 @@ registers before slot_ready can rise, so the first codeword after the
 reset is decoded with the register values, whatever the number of
 writes made before. No interrupt is raised by the reset: the counters
 read zero once the core's first status word arrives, and INT_STATUS
-keeps its bits.
+keeps its bits. An event counted within 1 us before a core reset may or
+may not set its interrupt bit.
 
 5.2 Fabric reset alone
 ----------------------
@@ -335,9 +347,9 @@ register defaults.
 ------------------------------
 
 A core reset in mid-test stops the test at once, and a core reset while
-a test is pending drops it. MBIST_STATUS then shows neither RUNNING,
-PENDING nor DONE once the core's first status word after the reset
-arrives, and no test starts after the release. The arrays hold
+a test is pending drops it. Once the core's first status word after
+the reset arrives, MBIST_STATUS shows neither RUNNING, PENDING nor DONE
+and MBIST_FAIL reads zero. No test starts after the release. The arrays hold
 undefined data, which the decoder writes before it reads. A START
 written while the core is in reset, or whose configuration word is one
 of the first two that the core loads after its release, is dropped

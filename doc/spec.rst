@@ -148,6 +148,10 @@ core_clk, and 0.6 ns for both on ahb_hclk, in every mode. In func and
 capture the two clocks are asynchronous. In shift both clocks are pulsed
 together by the tester and are timed as one 40 ns clock domain.
 
+The crossings work at any ratio of the two clocks. Bounds given in
+microseconds hold at the func mode's frequencies (130 MHz and 50 MHz)
+and scale with the clock periods.
+
 4.2 Port budgets
 ----------------
 
@@ -806,6 +810,10 @@ halves of the codeword and so in different banks.
    Ten iterations and output   about 48,800
    Codeword period             65,520 (half rate)
    =========================== =========================
+
+The iteration stays below the two-engine limit of 5,200 cycles, and ten
+iterations and the output stay within the 54,000-cycle latency limit
+and the 65,520-cycle codeword period at half rate.
 
 14. Floorplan and clocking
 ==========================

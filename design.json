@@ -86,7 +86,7 @@
       "+test=back_to_back",
       "+test=limit_change",
       "+test=test_mode",
-      "+test=mbist"
+      "+test=mbist,mbist_starts,mbist_reset_poll"
     ],
     "timescale": "1ns/1ps"
   },

@@ -243,13 +243,17 @@ MBIST_FAIL. Its fields are given in the tables below.
    ======== ====== ==============================================================
    0        W      START, write 1 to request a test; reads 0
    1        RW     CHECK, run the comparator check of one collar
-   5:4      RO     SEQ, count of START writes since the fabric reset, modulo 4
+   5:4      RO     SEQ, count of STARTs taken since the fabric reset, modulo 4
    12:8     RW     CHECK_MACRO, collar number for CHECK (0 to 13)
    ======== ====== ==============================================================
 
 A write with START set sends CHECK and CHECK_MACRO as written in the
 same transfer, with the configuration word, to the core. The core takes
-the start in order after every earlier write of CTRL.
+the start in order after every earlier write of CTRL. From that write
+until the core's answer has reached the registers, MBIST_CTRL ignores
+writes, so a START written in that time is not taken and SEQ, CHECK and
+CHECK_MACRO keep their values. The answer arrives within 1 us while
+the core is out of reset, and later when the core is in reset.
 
 .. table:: MBIST_STATUS
 
@@ -261,8 +265,10 @@ the start in order after every earlier write of CTRL.
    2        FAIL, a collar failed in the last test
    3        REFUSED, the last start taken was refused
    4        PENDING, a start is held until the decoder drains
-   9:8      TAKEN_SEQ, start sequence of the last configuration word that
-            the core has loaded
+   9:8      TAKEN_SEQ, SEQ minus 1 (modulo 4) from a taken START until
+            the core's answer to it arrives, and otherwise the start
+            sequence of the last configuration word that the core has
+            loaded (0 after a core reset until the core loads a word)
    29:16    fail map, bit 16 + n for collar n (S0 to S5, L0A to L3A,
             L0B to L3B)
    ======== ==============================================================
@@ -290,10 +296,12 @@ and 524 cycles for a comparator check. At the end RUNNING falls and
 DONE rises in the same status word, with FAIL, the fail map and
 MBIST_FAIL final. The fabric sees each change within 1 us.
 
-A start is taken when TAKEN_SEQ equals MBIST_CTRL.SEQ. Firmware writes
-START, reads SEQ, and polls MBIST_STATUS until TAKEN_SEQ equals it and
-DONE or REFUSED is set. If TAKEN_SEQ equals SEQ with none of RUNNING,
-PENDING, DONE and REFUSED set, the start was dropped by a core reset.
+A start has been answered by the core when TAKEN_SEQ equals
+MBIST_CTRL.SEQ, and TAKEN_SEQ never equals SEQ before that, whatever
+resets came before. Firmware writes START, reads SEQ, and polls
+MBIST_STATUS until TAKEN_SEQ equals it and DONE or REFUSED is set. If
+TAKEN_SEQ equals SEQ with none of RUNNING, PENDING, DONE and REFUSED
+set, the start was dropped by a core reset.
 
 A whole test passes when DONE is set and FAIL is clear. The arrays then
 hold zeros, both slot buffers are free, and the next codeword is decoded
@@ -348,13 +356,16 @@ register defaults.
 
 A core reset in mid-test stops the test at once, and a core reset while
 a test is pending drops it. Once the core's first status word after
-the reset arrives, MBIST_STATUS shows neither RUNNING, PENDING nor DONE
-and MBIST_FAIL reads zero. No test starts after the release. The arrays hold
-undefined data, which the decoder writes before it reads. A START
-written while the core is in reset, or whose configuration word is one
-of the first two that the core loads after its release, is dropped
-(section 4.4). A START written at least 1 us after the core reset ends,
-while ahb_hclk runs, is taken.
+the reset arrives, MBIST_STATUS shows neither RUNNING, PENDING nor DONE,
+and MBIST_FAIL reads zero. No test starts after the release. The arrays
+hold undefined data, which the decoder writes before it reads.
+
+A START written while the core is in reset, or whose configuration word
+is one of the first two that the core loads after its release, is
+dropped. It stays open until the core answers it after the release, and
+TAKEN_SEQ then equals SEQ with none of RUNNING, PENDING, DONE and
+REFUSED set (section 4.4). A START written at least 1 us after the core
+reset ends, while ahb_hclk runs, is run.
 
 A fabric reset alone leaves a running or pending test to finish. The
 fabric's MBIST_CTRL returns to zero, and the first configuration word
@@ -362,7 +373,9 @@ after the release carries the reset value of the start sequence, so the
 reset itself starts no test. MBIST_STATUS reads zero during the reset
 and shows the core's state, and the result once the test has ended,
 within 1 us of the release. A START written in the first cycle after
-the release is taken.
+the release is taken, and the poll of section 4.4 ends on that start's
+own outcome, because TAKEN_SEQ reads SEQ minus 1 until the core's
+answer arrives.
 
 6. Meeting requests
 ===================
@@ -408,6 +421,12 @@ resource is given in the table below.
    START                              is held, never refused.
    START while a test is pending or   Ignored. TAKEN_SEQ follows it, and the status that
    running                            follows is that of the first test.
+   Any write of MBIST_CTRL before the Ignored (section 4.4). SEQ, CHECK and CHECK_MACRO
+   core's answer to the last START    keep the values of that START, whose test runs.
+   has arrived
+   CTRL written after START, before   The write may travel in the START's configuration
+   TAKEN_SEQ equals SEQ               word, so the start may be refused or held. The
+                                      order is free.
    CTRL or any setting written        Taken by the core as usual. A codeword whose beat
    during a test                      1 is offered waits until the test ends and is
                                       then decoded with the settings of section 2.2.

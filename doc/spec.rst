@@ -1093,17 +1093,34 @@ CHECK set and CHECK_MACRO above 13 is refused.
 --------------------------
 
 A start is carried in the configuration word as a two-bit start
-sequence field, which the fabric increments at each write of
-MBIST_CTRL.START. It therefore reaches the core in order after any
-earlier write of CTRL. The core compares the field of each
-configuration word with the previous word's, and a change is a start.
-The words that the core loads after a core reset until it has taken
-its configuration (the first two, section 4.4), and the first word that
-the fabric sends after a fabric reset (marked by a fresh flag in the
-word, which carries the field's reset value), only load the reference,
-so neither reset can start a test. The second word after a core reset
-is included because its transfer may have begun before the reset, with
-a start written before or during it.
+sequence field. The fabric increments the field at a write of
+MBIST_CTRL.START and then holds the start open until the core's answer
+has come back. The answer is the second status word that the fabric
+loads after the core has acknowledged a configuration word sent after
+the increment, because the first may have been formed before the core
+loaded that word. While a start is open the fabric ignores every write
+of MBIST_CTRL. Each step of the field therefore reaches the core in a
+word of its own, with the CHECK and CHECK_MACRO written with it, and in
+order after any earlier write of CTRL.
+
+The core compares the field of each configuration word with the
+previous word's, and a change is a start. The words that the core loads
+after a core reset until it has taken its configuration (the first two,
+section 4.4), and the first word that the fabric sends after a fabric
+reset (marked by a fresh flag in the word, which carries the field's
+reset value), only load the reference, so neither reset can start a
+test. The second word after a core reset is included because its
+transfer may have begun before the reset, with a start written before
+or during it.
+
+The core returns the field of the last word that it loaded as the taken
+sequence in its status word, together with its answer to the start.
+While a start is open the fabric shows TAKEN_SEQ as SEQ minus one
+instead. A status word from before the start, from before a fabric
+reset (which returns SEQ to 0 while the core keeps its taken sequence)
+or from before a core reset (which returns the taken sequence to 0) can
+therefore never show TAKEN_SEQ equal to SEQ for a start that the core
+has not answered.
 
 A start whose configuration word has RX_ENABLE set is refused. Any
 other start is held (PENDING) while a codeword is received, decoded or

@@ -115,6 +115,7 @@ module ahb_regs (
   logic       check;
   logic [4:0] check_macro;
   logic [1:0] start_sequence;
+  logic       start_open;
 
   // Data phase writes
   clock_gate u_file_gate (
@@ -150,7 +151,7 @@ module ahb_regs (
       if (address == ADDR_INT_ENABLE) begin
         int_enable <= ahb_hwdata[2:0];
       end
-      if (address == ADDR_MBIST_CTRL) begin
+      if (address == ADDR_MBIST_CTRL && !start_open) begin
         check       <= ahb_hwdata[1];
         check_macro <= ahb_hwdata[12:8];
         if (ahb_hwdata[0]) begin
@@ -210,6 +211,7 @@ module ahb_regs (
   logic         receiving;
   logic [4:0]   mbist_flags;
   logic [1:0]   taken_sequence;
+  logic [1:0]   shown_sequence;
   logic [13:0]  fail_map;
   logic [18:0]  first_fail;
 
@@ -242,6 +244,8 @@ module ahb_regs (
   assign fail_map        = status_word[127:114];
   assign first_fail      = status_word[146:128];
 
+  assign shown_sequence  = start_open ? start_sequence - 2'd1 : taken_sequence;
+
   // Reference counts
   // The previous word's counts trail the received word by one cycle, which is the cycle in which they are compared.
   // The first word after a fabric reset may have been held by the core since before that reset, so the first two
@@ -256,6 +260,45 @@ module ahb_regs (
       previous_counts <= status_word[95:0];
       if (status_new && words_seen != 2'd2) begin
         words_seen <= words_seen + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Start tracking
+  // ---------------------------------------------------------------
+
+  // A START stays open until the core's answer to it has arrived, and MBIST_CTRL ignores writes meanwhile. Each step
+  // of the start sequence then reaches the core in a word of its own with the CHECK fields written with it, and
+  // TAKEN_SEQ shows the step before until the answer, so that it cannot meet SEQ on a value from before a reset. The
+  // answer is the second status word loaded after the core acknowledged a word that carries the step, because the
+  // first may have been formed before the core loaded it.
+  logic start_write;
+  logic start_carried;
+  logic start_loaded;
+  logic start_answer;
+
+  assign start_write = write_pending && address == ADDR_MBIST_CTRL && ahb_hwdata[0] && !start_open;
+
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      start_open    <= 1'b0;
+      start_carried <= 1'b0;
+      start_loaded  <= 1'b0;
+      start_answer  <= 1'b0;
+    end else if (start_write) begin
+      start_open    <= 1'b1;
+      start_carried <= 1'b0;
+      start_loaded  <= 1'b0;
+      start_answer  <= 1'b0;
+    end else if (start_open) begin
+      if (!start_carried) begin
+        start_carried <= config_start && !config_fresh;
+      end else if (!start_loaded) begin
+        start_loaded <= !config_req;
+      end else if (status_load) begin
+        start_answer <= 1'b1;
+        start_open   <= !start_answer;
       end
     end
   end
@@ -305,7 +348,7 @@ module ahb_regs (
       ADDR_CRC_FAILS:      ahb_hrdata = crc_fails;
       ADDR_FRAMING_ERRORS: ahb_hrdata = framing_errors;
       ADDR_MBIST_CTRL:     ahb_hrdata = {19'd0, check_macro, 2'd0, start_sequence, 2'd0, check, 1'b0};
-      ADDR_MBIST_STATUS:   ahb_hrdata = {2'd0, fail_map, 6'd0, taken_sequence, 3'd0, mbist_flags};
+      ADDR_MBIST_STATUS:   ahb_hrdata = {2'd0, fail_map, 6'd0, shown_sequence, 3'd0, mbist_flags};
       ADDR_MBIST_FAIL:     ahb_hrdata = {first_fail[18], 3'd0, first_fail[17:14], 7'd0, first_fail[13:9], 3'd0, first_fail[8:0]};
       ADDR_REVISION:       ahb_hrdata = REVISION_VALUE;
       default:             ahb_hrdata = 32'd0;

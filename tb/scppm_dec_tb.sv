@@ -134,6 +134,8 @@ module scppm_dec_tb;
   // ---------------------------------------------------------------
 
   string       test_name;
+  string       run_names [$];
+  int          run_turn;
   int          engines;
   realtime     core_period;
   realtime     ahb_period;
@@ -154,6 +156,8 @@ module scppm_dec_tb;
   logic [2:0]  reg_int_enable;
   logic [31:0] reg_mbist_ctrl;
   int          mbist_sequence;
+  bit          mbist_open;
+  bit          mbist_known;
   realtime     config_time;
 
   // expected core state since the last core reset
@@ -193,6 +197,8 @@ module scppm_dec_tb;
     reg_int_enable      = 3'b000;
     reg_mbist_ctrl      = 32'h0;
     mbist_sequence      = 0;
+    mbist_open          = 0;
+    mbist_known         = 1;
     config_time         = 0.0;
     next_sequence       = 0;
     framing_pending     = 0;
@@ -619,6 +625,16 @@ module scppm_dec_tb;
   // Register access
   // ---------------------------------------------------------------
 
+  // A START counts only when no earlier one awaits the core's answer.
+  // While one may still be open the count is unknown until SEQ is read.
+  function automatic void mbist_counted();
+    if (mbist_open)
+      mbist_known = 0;
+    else
+      mbist_sequence = (mbist_sequence + 1) % 4;
+    mbist_open = 1;
+  endfunction
+
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     bus.write(address, data);
     case (address)
@@ -632,17 +648,37 @@ module scppm_dec_tb;
       default:        ;
     endcase
     if (address == REG_MBIST_CTRL && data[0])
-      mbist_sequence = (mbist_sequence + 1) % 4;
+      mbist_counted();
     if (address inside {REG_CTRL, REG_SCALE, REG_ITER_LIMIT, REG_EARLY_STOP})
       config_time = $realtime;
   endtask
 
+  // TAKEN_SEQ equal to SEQ shows that the core has answered the last START
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     bus.read(address, data);
+    if (address == REG_MBIST_STATUS && mbist_known && data[9:8] == 2'(mbist_sequence))
+      mbist_open = 0;
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
     bus.expect_read(address, expected, what);
+    if (address == REG_MBIST_STATUS && mbist_known && expected[9:8] == 2'(mbist_sequence))
+      mbist_open = 0;
+  endtask
+
+  // SEQ read back, or taken as read where a START may have been ignored
+  task automatic mbist_sequence_read(input string what);
+    logic [31:0] ctrl;
+    int          value;
+    bus.read(REG_MBIST_CTRL, ctrl);
+    value = int'(ctrl[5:4]);
+    if (mbist_known && value != mbist_sequence)
+      bench_fail($sformatf("%s: MBIST_CTRL 0x%08h, SEQ %0d expected", what, ctrl, mbist_sequence));
+    if (!mbist_known && value != mbist_sequence && value != (mbist_sequence + 1) % 4)
+      bench_fail($sformatf("%s: MBIST_CTRL 0x%08h, SEQ %0d or %0d expected", what, ctrl, mbist_sequence,
+                           (mbist_sequence + 1) % 4));
+    mbist_sequence = value;
+    mbist_known    = 1;
   endtask
 
   // Writes the settings that differ, after the last codeword's beat 1
@@ -825,6 +861,8 @@ module scppm_dec_tb;
     reg_int_enable = 3'b000;
     reg_mbist_ctrl = 32'h0;
     mbist_sequence = 0;
+    mbist_open     = 0;
+    mbist_known    = 1;
     clear_interrupts(3'b111);
   endfunction
 
@@ -1770,8 +1808,21 @@ module scppm_dec_tb;
     return 32'h8000_9000 | (32'(collar) << 24) | ((collar >= 10) ? 32'h0001_0000 : 32'h0);
   endfunction
 
+  function automatic logic [31:0] start_word(input bit check, input int collar);
+    return (32'(collar) << 8) | (check ? MBIST_CHECK : 32'h0) | MBIST_START;
+  endfunction
+
+  // The write alone, where a reset or a count must follow it at once
+  task automatic mbist_start_write(input bit check, input int collar);
+    reg_write(REG_MBIST_CTRL, start_word(check, collar));
+  endtask
+
   task automatic mbist_start(input bit check, input int collar);
-    reg_write(REG_MBIST_CTRL, (32'(collar) << 8) | (check ? MBIST_CHECK : 32'h0) | MBIST_START);
+    mbist_start_write(check, collar);
+    if (check)
+      mbist_sequence_read($sformatf("START of the check of collar %0d", collar));
+    else
+      mbist_sequence_read("START of a whole test");
   endtask
 
   // The start reaches the core within 300 ns and TAKEN_SEQ comes back
@@ -1874,7 +1925,7 @@ module scppm_dec_tb;
     push_codeword(set, index);
     wait_beats(last_first_beat + 300, 20000, {what, ", reception"});
     reg_write(REG_CTRL, 32'h0);
-    mbist_start(check, 0);
+    mbist_start_write(check, 0);
     reg_expect(REG_MBIST_CTRL, (check ? MBIST_CHECK : 32'h0) | (32'(mbist_sequence) << 4),
                {what, ", MBIST_CTRL"});
     mbist_wait_taken(what, status);
@@ -1974,8 +2025,9 @@ module scppm_dec_tb;
 
     probe_mark();
     reg_write(REG_CTRL, 32'h0);
-    mbist_start(0, 0);
+    mbist_start_write(0, 0);
     start_edge = source.edges;
+    mbist_sequence_read("test from idle");
     mbist_wait_taken("test from idle", status);
     if (status !== mbist_word(MBIST_RUNNING, 0) && status !== mbist_word(MBIST_PENDING, 0))
       bench_fail($sformatf("test from idle: MBIST_STATUS 0x%08h once taken", status));
@@ -2027,7 +2079,7 @@ module scppm_dec_tb;
     for (int collar = 1; collar < MBIST_COLLARS; collar++) begin
       what = $sformatf("check of collar %0d", collar);
       probe_mark();
-      mbist_start(1, collar);
+      mbist_start_write(1, collar);
       reg_expect(REG_MBIST_CTRL, MBIST_CHECK | (32'(collar) << 8) | (32'(mbist_sequence) << 4),
                  {what, ", MBIST_CTRL"});
       mbist_wait_end(6000.0, what, status);
@@ -2118,7 +2170,7 @@ module scppm_dec_tb;
       what = $sformatf("core reset %0d edges after a start", offset + 1);
       running_forbidden = 0;
       probe_mark();
-      mbist_start(0, 0);
+      mbist_start_write(0, 0);
       core_cycles(offset);
       core_reset_assert();
       if (probes_on)
@@ -2128,6 +2180,7 @@ module scppm_dec_tb;
       running_forbidden = taken;
       core_cycles(20);
       core_reset_release();
+      mbist_sequence_read({what, ", SEQ kept"});
       #1500.0;
       reg_read(REG_MBIST_STATUS, status);
       if (!taken && status === mbist_word(MBIST_RUNNING, 0)) begin
@@ -2150,7 +2203,7 @@ module scppm_dec_tb;
     // With the probes, exactly in the first cycle of test_running
     if (probes_on) begin
       running_forbidden = 0;
-      mbist_start(0, 0);
+      mbist_start_write(0, 0);
       wait_probe_rise("core reset in the first cycle of the test");
       core_reset_enter();
       #(0.1 * core_period);
@@ -2193,7 +2246,7 @@ module scppm_dec_tb;
                    : $sformatf("fabric reset %0d cycles after a start", offset);
     reg_write(REG_CTRL, 32'h0);
     probe_mark();
-    mbist_start(1, collar);
+    mbist_start_write(1, collar);
     start = $realtime;
     if (at_rise)
       wait_probe_rise(what);
@@ -2251,7 +2304,7 @@ module scppm_dec_tb;
     first = bus.queue(0, REG_MBIST_CTRL, '0, 3'b010, 1, 2'b10, 0);
     bus.wait_done();
     reg_mbist_ctrl = MBIST_CHECK | (32'd9 << 8);
-    mbist_sequence = 1;
+    mbist_counted();
     if (bus.results[first] !== (reg_mbist_ctrl | 32'h10))
       bench_fail($sformatf("MBIST_CTRL 0x%08h after a start in the first cycle after the fabric reset",
                            bus.results[first]));
@@ -2311,6 +2364,465 @@ module scppm_dec_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Memory test handshake
+  // ---------------------------------------------------------------
+
+  localparam int BURST_OFFSETS = 10;
+
+  // Firmware's poll against the SEQ last read, which also ends on a
+  // dropped start (no flag set) and with until_running on RUNNING. Until
+  // the core answers, TAKEN_SEQ must read SEQ - 1, and it must not leave
+  // SEQ again once it equals it.
+  task automatic mbist_poll(input realtime limit_ns, input bit answered_before, input bit until_running,
+                            output logic [31:0] status, output logic [4:0] flags, output bit ended,
+                            output string fault);
+    realtime start;
+    bit      answered;
+
+    start    = $realtime;
+    answered = answered_before;
+    flags    = '0;
+    ended    = 0;
+    fault    = "";
+    forever begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[9:8] == 2'(mbist_sequence)) begin
+        answered = 1;
+        flags    = flags | status[4:0];
+        if ((status & (MBIST_DONE | MBIST_REFUSED)) != 0 || status[4:0] == 0 || (until_running && status[0])) begin
+          ended = 1;
+          break;
+        end
+      end
+      else if (fault == "") begin
+        if (answered)
+          fault = $sformatf("TAKEN_SEQ fell back from SEQ %0d in 0x%08h", mbist_sequence, status);
+        else if (status[9:8] != 2'(mbist_sequence + 3))
+          fault = $sformatf("TAKEN_SEQ %0d in 0x%08h before the answer to SEQ %0d", status[9:8], status,
+                            mbist_sequence);
+      end
+      if ($realtime - start > limit_ns)
+        break;
+    end
+  endtask
+
+  // Result held after the poll
+  task automatic mbist_settle(input realtime length_ns, input logic [31:0] status, input logic [31:0] failure,
+                              input string what);
+    realtime     start;
+    logic [31:0] word;
+
+    start = $realtime;
+    while ($realtime - start < length_ns + 2000.0) begin
+      reg_read(REG_MBIST_STATUS, word);
+      if (word !== status)
+        bench_fail($sformatf("%s: MBIST_STATUS 0x%08h %0.0f ns after the poll ended on 0x%08h",
+                             what, word, $realtime - start, status));
+    end
+    reg_expect(REG_MBIST_FAIL, failure, {what, ", MBIST_FAIL after the poll"});
+  endtask
+
+  function automatic logic [31:0] with_sequence(input logic [31:0] status, input int count);
+    return (status & ~32'h0000_0300) | (32'(count % 4) << 8);
+  endfunction
+
+  // The poll must end on the start's own outcome or, with may_drop or
+  // must_drop, on a drop by a core reset
+  task automatic mbist_end_case(input string what, input realtime limit_ns, input logic [31:0] expected,
+                                input logic [31:0] failure, input int cycles, input bit may_drop,
+                                input bit must_drop, input bit settle);
+    logic [31:0] status;
+    logic [4:0]  flags;
+    bit          ended;
+    bit          dropped;
+    string       fault;
+    string       outcomes;
+
+    mbist_poll(limit_ns, 0, 0, status, flags, ended, fault);
+    dropped = ended && status === mbist_word(32'h0, 0);
+    if (must_drop)
+      outcomes = $sformatf("0x%08h (dropped)", mbist_word(32'h0, 0));
+    else if (may_drop)
+      outcomes = $sformatf("0x%08h or 0x%08h (dropped)", expected, mbist_word(32'h0, 0));
+    else
+      outcomes = $sformatf("0x%08h", expected);
+    if (fault != "")
+      bench_fail($sformatf("%s: %s, expected %s", what, fault, outcomes));
+    if (!ended)
+      bench_fail($sformatf("%s: the poll had not ended after %0.0f ns, MBIST_STATUS 0x%08h, expected %s",
+                           what, limit_ns, status, outcomes));
+    if (dropped ? !(may_drop || must_drop) : (must_drop || status !== expected))
+      bench_fail($sformatf("%s: the poll ended on 0x%08h with SEQ %0d, expected %s",
+                           what, status, mbist_sequence, outcomes));
+
+    // nothing may change for a test's length and 2 us
+    if (!settle)
+      reg_expect(REG_MBIST_FAIL, dropped ? 32'h0 : failure, {what, ", MBIST_FAIL"});
+    else begin
+      if (dropped)
+        $display("%s: dropped", what);
+      else
+        $display("%s: ended on 0x%08h", what, status);
+      mbist_settle(cycles * core_period, status, dropped ? 32'h0 : failure, what);
+    end
+
+    // no test_running for a refused or dropped start
+    if (dropped || (expected & MBIST_DONE) == 0) begin
+      if (probes_on && (running_count != running_mark || running_length > 0))
+        bench_fail($sformatf("%s: test_running rose for a start that did not run", what));
+    end
+    else
+      probe_check(cycles, (cycles == MBIST_TEST_CYCLES) ? MBIST_ENABLE_CYCLES : 0, what);
+  endtask
+
+  // Check polled to its result
+  task automatic mbist_check_poll(input int collar, input string what);
+    probe_mark();
+    mbist_start(1, collar);
+    mbist_end_case(what, MBIST_CHECK_CYCLES * core_period + 3000.0, check_result(collar), check_failure(collar),
+                   MBIST_CHECK_CYCLES, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 13: STARTs in consecutive cycles
+  // ---------------------------------------------------------------
+
+  // STARTs in consecutive fabric cycles, offset cycles after a read of SEQ
+  task automatic mbist_burst(input int count, input int offset, input logic [31:0] word, input logic [31:0] later,
+                             input string what, output int seq_before, output longint start_edge,
+                             output logic [31:0] ctrl);
+    longint first;
+
+    mbist_sequence_read({what, ", SEQ before"});
+    seq_before = mbist_sequence;
+
+    // burst
+    repeat (offset) @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    first = bus.queue(1, REG_MBIST_CTRL, word, 3'b010, 1, 2'b10, 0);
+    for (int k = 1; k < count; k++)
+      void'(bus.queue(1, REG_MBIST_CTRL, later, 3'b010, 1, 2'b10, 0));
+    while (bus.completed <= first)
+      @(posedge ahb_hclk);
+    start_edge = source.edges;
+    bus.wait_done();
+
+    // SEQ as firmware reads it
+    reg_read(REG_MBIST_CTRL, ctrl);
+    mbist_sequence = int'(ctrl[5:4]);
+    mbist_open     = 1;
+  endtask
+
+  // CHECK and CHECK_MACRO of the first START
+  function automatic void burst_fields(input logic [31:0] ctrl, input logic [31:0] word, input string what);
+    if ((ctrl & 32'h0000_1F02) !== (word & 32'h0000_1F02))
+      bench_fail($sformatf("%s: MBIST_CTRL 0x%08h after the burst, CHECK and CHECK_MACRO of 0x%08h expected",
+                           what, ctrl, word));
+  endfunction
+
+  // String literals of unequal length are kept out of ?:, since the
+  // shorter one is padded in Verilator.
+  function automatic string burst_report(input int seq_before, input logic [31:0] status, input bit ended,
+                                         input logic [4:0] flags, input string fault, input logic [31:0] expected);
+    string report;
+    report = $sformatf("SEQ %0d after the burst from %0d, ", mbist_sequence, seq_before);
+    if (ended)
+      report = {report, $sformatf("the poll ended on 0x%08h", status)};
+    else
+      report = {report, $sformatf("the poll did not end, MBIST_STATUS 0x%08h", status)};
+    if (fault != "")
+      report = {report, " (", fault, ")"};
+    if (flags[0])
+      report = {report, " with RUNNING read"};
+    else
+      report = {report, " with RUNNING never read"};
+    return {report, $sformatf(", expected SEQ %0d and 0x%08h", (seq_before + 1) % 4, expected)};
+  endfunction
+
+  // The later STARTs name another collar, so that only the first one's
+  // check can give the expected result.
+  task automatic mbist_burst_check(input int count, input int offset, input int collar, input int previous);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] ctrl;
+    logic [4:0]  flags;
+    longint      start_edge;
+    int          seq_before;
+    bit          ended;
+    string       fault;
+    string       what;
+
+    what = $sformatf("%0d STARTs in consecutive cycles at offset %0d, check of collar %0d after collar %0d",
+                     count, offset, collar, previous);
+    probe_mark();
+    mbist_burst(count, offset, start_word(1, collar), start_word(1, (collar + 7) % MBIST_COLLARS), what,
+                seq_before, start_edge, ctrl);
+    mbist_poll(MBIST_CHECK_CYCLES * core_period + 3000.0, 0, 0, status, flags, ended, fault);
+    expected = with_sequence(check_result(collar), seq_before + 1);
+    if (mbist_sequence != (seq_before + 1) % 4 || !ended || fault != "" || status !== expected || !flags[0])
+      bench_fail({what, ": ", burst_report(seq_before, status, ended, flags, fault, expected)});
+    burst_fields(ctrl, start_word(1, collar), what);
+    reg_expect(REG_MBIST_FAIL, check_failure(collar), {what, ", MBIST_FAIL"});
+    mbist_settle(0.0, status, check_failure(collar), what);
+    probe_check(MBIST_CHECK_CYCLES, 0, what);
+  endtask
+
+  // Four STARTs of a whole test. A codeword waits at beat 1, which one
+  // test holds for its length plus up to 45 edges from the first START.
+  task automatic mbist_burst_test();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] ctrl;
+    logic [4:0]  flags;
+    longint      start_edge;
+    longint      held_beat;
+    longint      window;
+    int          seq_before;
+    bit          ended;
+    string       fault;
+    string       what;
+
+    what = "four STARTs of a whole test in consecutive cycles after the check of collar 9";
+    probe_mark();
+    mbist_burst(4, 0, MBIST_START, MBIST_START, what, seq_before, start_edge, ctrl);
+    mbist_poll(MBIST_TEST_CYCLES * core_period + 3000.0, 0, 1, status, flags, ended, fault);
+    expected = with_sequence(MBIST_RUNNING, seq_before + 1);
+    if (mbist_sequence != (seq_before + 1) % 4 || !ended || fault != "" || status !== expected)
+      bench_fail({what, ": ", burst_report(seq_before, status, ended, flags, fault, expected)});
+    burst_fields(ctrl, MBIST_START, what);
+
+
+    // codeword held through the test
+    quiet_first = source.edges + 1;
+    quiet_last  = start_edge + MBIST_TEST_CYCLES;
+    reg_write(REG_CTRL, 32'h1);
+    push_codeword(SET_A_LIM1, 0);
+    held_beat = last_first_beat;
+
+    mbist_poll(MBIST_TEST_CYCLES * core_period + 3000.0, 1, 0, status, flags, ended, fault);
+    expected = mbist_word(MBIST_DONE, 0);
+    if (!ended || fault != "" || status !== expected)
+      bench_fail({what, ": ", burst_report(seq_before, status, ended, flags, fault, expected)});
+    reg_expect(REG_MBIST_FAIL, 32'h0, {what, ", MBIST_FAIL"});
+
+    wait_beats(held_beat, 2000, {what, ", beat 1 after the test"});
+    window = source.accept_edge[held_beat - 1] - start_edge;
+    $display("%s: beat 1 taken %0d edges after the first START", what, window);
+    if (window <= MBIST_TEST_CYCLES || window > MBIST_TEST_CYCLES + 45)
+      bench_fail($sformatf("%s: beat 1 taken %0d edges after the first START, expected %0d to %0d",
+                           what, window, MBIST_TEST_CYCLES + 1, MBIST_TEST_CYCLES + 45));
+    quiet_last = 0;
+    mbist_settle(0.0, status, 32'h0, what);
+    probe_check(MBIST_TEST_CYCLES, MBIST_ENABLE_CYCLES, what);
+    wait_idle(40000, {what, ", codeword"});
+    check_state(what);
+  endtask
+
+  task automatic run_mbist_starts();
+    int previous;
+    int collar;
+
+    watchdog_cycles = source.edges + 120000;
+    #1200.0;
+    configure_set(SET_A_LIM1);
+    reg_write(REG_CTRL, 32'h0);
+    mbist_check_poll(9, "check of collar 9 before the burst");
+    mbist_burst_test();
+
+    // checks over the offsets
+    reg_write(REG_CTRL, 32'h0);
+    previous = 9;
+    for (int count = 2; count <= 5; count++) begin
+      for (int offset = 0; offset < BURST_OFFSETS; offset++) begin
+        collar = (previous + 1) % MBIST_COLLARS;
+        mbist_burst_check(count, offset, collar, previous);
+        previous = collar;
+      end
+    end
+    check_state("STARTs in consecutive cycles");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 14: poll across the resets
+  // ---------------------------------------------------------------
+
+  int          next_collar;
+
+  // SEQ brought to 3, so that the next START meets the core's taken
+  // sequence after its reset, which is 0
+  task automatic mbist_sequence_to_three(input string what);
+    do begin
+      mbist_check_poll(next_collar, {what, ", check before the reset"});
+      next_collar = (next_collar + 1) % MBIST_COLLARS;
+    end while (mbist_sequence != 3);
+  endtask
+
+  // The check before the reset and the START after it both take SEQ to
+  // 1. RX_ENABLE is 1 again after the reset, so the START is refused.
+  task automatic mbist_fabric_reset_poll(input int delay, input logic [31:0] word);
+    string what;
+    int    cycles;
+
+    what   = $sformatf("START 0x%08h %0d cycles after a fabric reset", word, delay);
+    cycles = word[1] ? MBIST_CHECK_CYCLES : MBIST_TEST_CYCLES;
+    fabric_reset_pulse(0);
+    reg_write(REG_CTRL, 32'h0);
+    mbist_check_poll(2, {what, ", check of collar 2 before the reset"});
+
+
+    // START delay cycles after the release
+    probe_mark();
+    fabric_reset_pulse(0);
+    if (delay > 0) begin
+      repeat (delay) @(posedge ahb_hclk);
+      #(0.1 * ahb_period);
+    end
+    void'(bus.queue(1, REG_MBIST_CTRL, word, 3'b010, 1, 2'b10, 0));
+    bus.wait_done();
+    mbist_counted();
+    mbist_sequence_read(what);
+    mbist_end_case(what, 3000.0, mbist_word(MBIST_REFUSED, 0), 32'h0, cycles, 0, 0, 1);
+    irq_quiet = 0;
+  endtask
+
+  // START delay fabric cycles after the first edge after the release,
+  // which may be dropped only within 1 us of the release
+  task automatic mbist_core_reset_poll(input int delay);
+    string what;
+    int    collar;
+
+    what   = $sformatf("START %0d cycles after a core reset", delay);
+    mbist_sequence_to_three(what);
+    collar = (next_collar + 4) % MBIST_COLLARS;
+    core_reset_assert();
+    core_cycles(20);
+    core_reset_release();
+    probe_mark();
+    repeat (delay + 1) @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    mbist_start(1, collar);
+    mbist_end_case(what, MBIST_CHECK_CYCLES * core_period + 4000.0, check_result(collar), check_failure(collar),
+                   MBIST_CHECK_CYCLES, (delay + 1) * ahb_period < 1000.0, 0, 1);
+  endtask
+
+  // The core is released lead fabric cycles before the fabric, or after
+  // it for a negative lead. The START in the first cycle after the
+  // fabric's release finds RX_ENABLE at 1, so it is refused or dropped.
+  task automatic mbist_both_resets_poll(input int lead);
+    realtime release_time;
+    string   what;
+
+    if (lead < 0)
+      what = $sformatf("START after both resets, the core released %0d cycles after the fabric", -lead);
+    else
+      what = $sformatf("START after both resets, the core released %0d cycles before the fabric", lead);
+    fabric_reset_pulse(0);
+    reg_write(REG_CTRL, 32'h0);
+    mbist_check_poll(next_collar, {what, ", check before the resets"});
+    next_collar = (next_collar + 1) % MBIST_COLLARS;
+
+
+    // both resets
+    probe_mark();
+    ahb_drive_point();
+    #(0.4 * ahb_period);
+    ahb_hresetn = 0;
+    irq_quiet   = 1;
+    fabric_defaults();
+    core_reset_enter();
+    repeat (3) ahb_drive_point();
+    if (lead > 0) begin
+      core_rst_n = 1;
+      repeat (lead - 1) @(posedge ahb_hclk);
+    end
+    @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+    ahb_hresetn  = 1;
+    release_time = $realtime;
+    if (lead == 0)
+      core_rst_n = 1;
+    void'(bus.queue(1, REG_MBIST_CTRL, start_word(1, next_collar), 3'b010, 1, 2'b10, 0));
+    bus.wait_done();
+    mbist_counted();
+    mbist_sequence_read(what);
+
+    // no answer while the core is in reset
+    if (lead < 0) begin
+      mbist_hold_in_reset(release_time - lead * ahb_period - $realtime, what);
+      core_reset_release();
+    end
+    config_time = $realtime;
+    mbist_end_case(what, 4000.0, mbist_word(MBIST_REFUSED, 0), 32'h0, MBIST_CHECK_CYCLES, 1, lead < 0, 1);
+    irq_quiet = 0;
+  endtask
+
+  // Poll during a core reset
+  task automatic mbist_hold_in_reset(input realtime hold_ns, input string what);
+    logic [31:0] status;
+    logic [4:0]  flags;
+    bit          ended;
+    string       fault;
+
+    mbist_poll(hold_ns, 0, 0, status, flags, ended, fault);
+    if (fault != "")
+      bench_fail($sformatf("%s: %s while the core is in reset", what, fault));
+    if (ended)
+      bench_fail($sformatf("%s: the poll ended on 0x%08h with SEQ %0d while the core is in reset",
+                           what, status, mbist_sequence));
+  endtask
+
+  // START 20 cycles into a core reset, released hold_ns later
+  task automatic mbist_start_in_core_reset(input realtime hold_ns);
+    string what;
+    int    collar;
+
+    what   = $sformatf("START %0.0f ns before the release of a core reset", hold_ns);
+    mbist_sequence_to_three(what);
+    collar = (next_collar + 4) % MBIST_COLLARS;
+    core_reset_assert();
+    core_cycles(20);
+    probe_mark();
+    mbist_start(1, collar);
+    mbist_hold_in_reset(hold_ns, what);
+    core_reset_release();
+    mbist_end_case(what, MBIST_CHECK_CYCLES * core_period + 4000.0, check_result(collar), check_failure(collar),
+                   MBIST_CHECK_CYCLES, 1, 1, 1);
+  endtask
+
+  task automatic run_mbist_reset_poll();
+    int fabric_delays [8];
+    int core_delays   [14];
+
+    watchdog_cycles = source.edges + 150000;
+    fabric_delays   = '{1, 2, 3, 5, 8, 13, 21, 40};
+    core_delays     = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 20, 40, 70, 100};
+    next_collar     = 3;
+    #1200.0;
+
+    // fabric reset alone
+    mbist_fabric_reset_poll(0, MBIST_START);
+    foreach (fabric_delays[i])
+      mbist_fabric_reset_poll(fabric_delays[i], start_word(1, i + 4));
+
+    // core reset alone
+    reg_write(REG_CTRL, 32'h0);
+    foreach (core_delays[i])
+      mbist_core_reset_poll(core_delays[i]);
+
+    // both resets
+    mbist_both_resets_poll(0);
+    mbist_both_resets_poll(10);
+    mbist_both_resets_poll(-5);
+    mbist_both_resets_poll(-50);
+
+    // START during a core reset
+    reg_write(REG_CTRL, 32'h0);
+    mbist_start_in_core_reset(1000.0);
+    mbist_start_in_core_reset(20.0);
+    check_state("poll across the resets");
+  endtask
+
+  // ---------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------
 
@@ -2325,6 +2837,9 @@ module scppm_dec_tb;
     source.period = core_period;
     sink.period   = core_period;
     bus.period    = ahb_period;
+    run_turn      = 0;
+    split_run_names(test_name);
+    check_run_names();
 
     load_cases();
     power_up();
@@ -2345,114 +2860,179 @@ module scppm_dec_tb;
   // Runs
   // ---------------------------------------------------------------
 
+  // +test names one run, or several separated by commas, which then run
+  // in turn in one simulation, each from the state the one before leaves.
+  function automatic void split_run_names(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        run_names.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int run_position(input string name);
+    foreach (run_names[i])
+      if (run_names[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic await_turn(input string name, output bit selected);
+    int position;
+    wait (started);
+    position = run_position(name);
+    selected = (position >= 0);
+    if (selected)
+      wait (run_turn == position);
+  endtask
+
   // One process for each run, because Verilator inlines every task into
   // its caller and a single process grows too large to compile quickly.
   task automatic finish_run();
+    run_turn++;
+    if (run_turn < run_names.size())
+      return;
     $display("FIGURE cycles %0d", source.edges);
     $display("BENCH PASS");
     $finish;
   endtask
 
-  initial begin
-    wait (started);
-    if (!(test_name inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
-                            "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode",
-                            "mbist"}))
-      bench_fail($sformatf("unknown test %s", test_name));
-  end
+  function automatic void check_run_names();
+    foreach (run_names[i]) begin
+      if (!(run_names[i] inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
+                                 "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode",
+                                 "mbist", "mbist_starts", "mbist_reset_poll"}))
+        bench_fail($sformatf("unknown test %s", run_names[i]));
+      if (run_position(run_names[i]) != i)
+        bench_fail($sformatf("test %s named twice", run_names[i]));
+    end
+  endfunction
 
   initial begin
-    wait (started);
-    if (test_name == "workload") begin
+    bit selected;
+    await_turn("workload", selected);
+    if (selected) begin
       run_workload();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "early_stop") begin
+    bit selected;
+    await_turn("early_stop", selected);
+    if (selected) begin
       run_early_stop();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "crc_fail") begin
+    bit selected;
+    await_turn("crc_fail", selected);
+    if (selected) begin
       run_crc_fail();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "framing") begin
+    bit selected;
+    await_turn("framing", selected);
+    if (selected) begin
       run_framing();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "backpressure") begin
+    bit selected;
+    await_turn("backpressure", selected);
+    if (selected) begin
       run_backpressure();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "registers") begin
+    bit selected;
+    await_turn("registers", selected);
+    if (selected) begin
       run_registers();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
+    bit selected;
+    await_turn("core_reset", selected);
+    if (selected) begin
       run_core_reset();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "fabric_reset") begin
+    bit selected;
+    await_turn("fabric_reset", selected);
+    if (selected) begin
       run_fabric_reset();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "back_to_back") begin
+    bit selected;
+    await_turn("back_to_back", selected);
+    if (selected) begin
       run_back_to_back();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "limit_change") begin
+    bit selected;
+    await_turn("limit_change", selected);
+    if (selected) begin
       run_limit_change();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "test_mode") begin
+    bit selected;
+    await_turn("test_mode", selected);
+    if (selected) begin
       run_test_mode();
       finish_run();
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "mbist") begin
+    bit selected;
+    await_turn("mbist", selected);
+    if (selected) begin
       run_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    bit selected;
+    await_turn("mbist_starts", selected);
+    if (selected) begin
+      run_mbist_starts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    bit selected;
+    await_turn("mbist_reset_poll", selected);
+    if (selected) begin
+      run_mbist_reset_poll();
       finish_run();
     end
   end

@@ -11,7 +11,7 @@ include model/cases.mk
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra floorplan-faults clean
+.PHONY: all ci bench mutants function two-engines picture-routed signoff drc-extra floorplan-faults route-check-faults clean
 
 all: flow
 
@@ -53,7 +53,7 @@ floorplan-faults: $(PLACED_DEF)
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: function model-calendar model-mbist unit-mbist bench-probes flow floorplan-faults flow-chains flow-reset-sim
+ci: function model-calendar model-mbist unit-mbist bench-probes flow floorplan-faults route-check-faults flow-chains flow-reset-sim
 
 # ---------------------------------------------------------------
 # Full sign-off from a clean checkout

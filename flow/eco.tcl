@@ -231,11 +231,13 @@ proc repair_round {label setup hold} {
     }
     puts "eco: $label put in $limits buffers at limits and $buffers at slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
 
+    # The round's markers go to a report of its own, which becomes the
+    # design's report only if the round is kept.
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::eco_dir/$label.drc.rpt -droute_end_iter 64 -verbose 1
     if {[check_antennas]} {
         repair_antennas
-        detailed_route -output_drc $::eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $::eco_dir/$label.drc.rpt -droute_end_iter 64 -verbose 1
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -281,10 +283,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
                       || $next_limits > $limits}]
     if {$lost || !$gained} {
         end_trial -undo
+        file rename -force $eco_dir/round$round.drc.rpt $eco_dir/round$round.drc.undone
         puts "eco: round$round taken back"
         break
     }
     end_trial -keep
+    file copy -force $eco_dir/round$round.drc.rpt $eco_dir/drc.rpt
     set figures $next
 }
 lassign $figures setup - hold_slow hold_fast limits

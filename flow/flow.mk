@@ -23,6 +23,7 @@ SCAN_CHAINS     = $(FLOW_BUILD)/scan_chains.txt
 ROUTE_REPORT    = $(FLOW_BUILD)/route_report.txt
 ECO_DIR         = $(FLOW_BUILD)/eco
 FINAL_SPEF      = $(FLOW_BUILD)/final.spef
+FINAL_DRC       = $(FLOW_BUILD)/final_drc.rpt
 RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 NUM_CORES      ?= 8
 
@@ -192,9 +193,29 @@ $(ROUTE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FINAL_SPEF) $(FLOW_REPO)/flow/rou
 	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/route_report.tcl > $(FLOW_BUILD)/route_timing.txt 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/route_timing.txt; false)
 
-flow-route-check: $(ROUTE_REPORT)
-	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(ECO_DIR)/drc.rpt \
+# The router's rules are checked again on the final database, so that
+# the markers judged are those of the layout kept, whatever rounds of
+# the repair were taken back.
+$(FINAL_DRC): $(FLOW_RESULTS)/6_final.gds $(FLOW_REPO)/flow/final_drc.tcl
+	rm -f $@
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_DRC=$@ \
+	    $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/final_drc.tcl > $(FLOW_BUILD)/final_drc.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/final_drc.log; false)
+
+flow-route-check: $(ROUTE_REPORT) $(FINAL_DRC)
+	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(FINAL_DRC) \
 	    --pending $(FLOW_PENDING) --name scppm_dec
+
+# The route check must pass with a marker report of a taken-back round
+# left in the repair's folder, and must fail on that report itself.
+route-check-faults: $(ROUTE_REPORT) $(FINAL_DRC)
+	rm -rf $(FLOW_BUILD)/undone_round
+	mkdir -p $(FLOW_BUILD)/undone_round
+	cp $(FLOW_REPO)/tests/cases/undone_round.drc.rpt $(FLOW_BUILD)/undone_round/drc.rpt
+	$(MAKE) --no-print-directory flow-route-check ECO_DIR=$(FLOW_BUILD)/undone_round
+	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(FLOW_BUILD)/undone_round/drc.rpt \
+	    --pending $(FLOW_PENDING) --name scppm_dec > $(FLOW_BUILD)/undone_round/check.txt; test $$? -eq 1
+	grep "rules/Short/Metal2" $(FLOW_BUILD)/undone_round/check.txt
 
 # ---------------------------------------------------------------
 # Picture, floorplan check and early sign-off

@@ -4,7 +4,6 @@
 set mode          capture
 set core_period   7.692
 set fabric_period 20.0
-set scan_enable   0
 set scan_test     1
 
 # The flow reads a copy of this file from its results folder, so the

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------
 # common.sdc : clocks, ports and exceptions of every mode
 # ---------------------------------------------------------------
-# The mode file sets mode, core_period, fabric_period, scan_enable
-# and scan_test before it sources this file.
+# The mode file sets mode, core_period, fabric_period and scan_test
+# before it sources this file.
 
 # ---------------------------------------------------------------
 # Clocks
@@ -28,11 +28,13 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # ---------------------------------------------------------------
 # Test mode
 # ---------------------------------------------------------------
-# The mode's scan_en and scan_mode values select the functional,
-# capture or shift paths through the scan flops and clock gates.
-set_case_analysis $scan_enable [get_ports scan_en]
+# scan_en is held low in func and capture, which time the functional
+# paths through the scan flops and clock gates. Shift leaves it free,
+# so that its own paths to every SCE pin are timed against its budget
+# along with the shift paths.
+if {$mode ne "shift"} { set_case_analysis 0 [get_ports scan_en] }
 # scan_mode is static in every mode and selects the reset bypass.
-set_case_analysis $scan_test   [get_ports scan_mode]
+set_case_analysis $scan_test [get_ports scan_mode]
 
 # ---------------------------------------------------------------
 # Drivers and loads

@@ -6,7 +6,6 @@
 set mode          shift
 set core_period   40.0
 set fabric_period 40.0
-set scan_enable   1
 set scan_test     1
 
 # The flow reads a copy of this file from its results folder, so the

@@ -24,6 +24,7 @@ ROUTE_REPORT    = $(FLOW_BUILD)/route_report.txt
 ECO_DIR         = $(FLOW_BUILD)/eco
 FINAL_SPEF      = $(FLOW_BUILD)/final.spef
 FINAL_DRC       = $(FLOW_BUILD)/final_drc.rpt
+SCAN_ENABLE_REPORT = $(FLOW_BUILD)/scan_enable.txt
 RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 NUM_CORES      ?= 8
 
@@ -56,9 +57,9 @@ ORFS            = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS_KEEP       = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow flow-synth flow-place flow-report flow-picture flow-check flow-early flow-cts flow-grt flow-route \
-        flow-eco flow-final flow-route-check flow-clean
+        flow-eco flow-final flow-route-check flow-scan-enable flow-clean
 
-flow: flow-report flow-check flow-early flow-route-check flow-equivalence
+flow: flow-report flow-check flow-early flow-route-check flow-scan-enable flow-equivalence
 
 # ---------------------------------------------------------------
 # Stage settings
@@ -216,6 +217,30 @@ route-check-faults: $(ROUTE_REPORT) $(FINAL_DRC)
 	python3 $(FLOW_REPO)/scripts/check_route.py --report $(ROUTE_REPORT) --drc $(FLOW_BUILD)/undone_round/drc.rpt \
 	    --pending $(FLOW_PENDING) --name scppm_dec > $(FLOW_BUILD)/undone_round/check.txt; test $$? -eq 1
 	grep "rules/Short/Metal2" $(FLOW_BUILD)/undone_round/check.txt
+
+# ---------------------------------------------------------------
+# scan_en in shift mode
+# ---------------------------------------------------------------
+# Every SCE pin must be timed from scan_en at both corners and meet
+# the port's budget, and a shift mode that holds scan_en constant must
+# fail the same report.
+SCAN_ENABLE_RUN = FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FINAL_SPEF) \
+                  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+                  $(LAYOUT) -threads $(NUM_CORES) $(FLOW_REPO)/flow/scan_enable_report.tcl
+
+$(SCAN_ENABLE_REPORT): $(FLOW_RESULTS)/6_final.gds $(FINAL_SPEF) $(FLOW_REPO)/flow/scan_enable_report.tcl \
+                       $(FLOW_REPO)/constraints/shift.sdc $(FLOW_REPO)/constraints/common.sdc \
+                       $(FLOW_REPO)/tests/cases/shift_scan_en_held.sdc
+	rm -f $@
+	SHIFT_SDC=$(FLOW_REPO)/tests/cases/shift_scan_en_held.sdc SCAN_ENABLE_REPORT=$(FLOW_BUILD)/scan_enable_held.txt \
+	    $(SCAN_ENABLE_RUN) > $(FLOW_BUILD)/scan_enable_held.log 2>&1; test $$? -eq 1
+	grep "MISS .* have no setup path from scan_en" $(FLOW_BUILD)/scan_enable_held.log
+	SHIFT_SDC=$(FLOW_REPO)/constraints/shift.sdc SCAN_ENABLE_REPORT=$@.new \
+	    $(SCAN_ENABLE_RUN) > $(FLOW_BUILD)/scan_enable.log 2>&1 || (grep "^scan_enable:" $(FLOW_BUILD)/scan_enable.log; false)
+	grep "^scan_enable:" $(FLOW_BUILD)/scan_enable.log
+	mv $@.new $@
+
+flow-scan-enable: $(SCAN_ENABLE_REPORT)
 
 # ---------------------------------------------------------------
 # Picture, floorplan check and early sign-off

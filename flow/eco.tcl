@@ -83,6 +83,10 @@ proc net_shapes {} {
 # ---------------------------------------------------------------
 # Buffer at a driver
 # ---------------------------------------------------------------
+# Cells and nets of every round are numbered in one series, so that no
+# name comes twice.
+set eco_cells 0
+
 proc buffer_at_driver {driver net cell name net_name} {
     set location [$driver getLocation]
     set x [expr {[lindex $location 0] / double([$::block getDbUnitsPerMicron])}]
@@ -95,37 +99,83 @@ proc buffer_at_driver {driver net cell name net_name} {
 # ---------------------------------------------------------------
 # The timer's repair weighs its moves on estimated wires and took each
 # one back here. The late paths of run 010 lost most of their time in
-# single-drive gates (xnor2_1, nand3_1) on long nets, so a buffer goes
-# in at each such driver, and the long net keeps its extracted load.
-# Register outputs are left alone: a buffer behind a lane register of
-# run 012 cost its own loop 0.17 ns once routed.
+# single-drive gates (xnor2_1, nand3_1) on long nets, and those of run
+# 025 in size-1 lane registers, which are fixed at their slice sites
+# and so never resized by the repairs before. Each such driver is
+# first given the next stronger cell of its kind, and where that gains
+# too little a buffer goes in at it, and the long net keeps its
+# extracted load. Register outputs are only resized: a buffer behind a
+# lane register of run 012 cost its own loop 0.17 ns once routed.
 set slow_stage_delay 0.45
 set slow_stage_load  0.030
 set late_path_count  400
 set least_gain       0.010
 
-proc buffer_slow_stages {} {
+# Cells that the platform bars from the flow
+set barred_cells {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
+
+proc stronger_masters {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+        return {}
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet ${stem}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp {^(.*)_([0-9]+)$} $name -> other_stem other] && $other_stem eq $stem && $other > $size
+            && $name ni $::barred_cells} {
+            dict set sizes $other $name
+        }
+    }
+    lmap other [lsort -integer [dict keys $sizes]] { dict get $sizes $other }
+}
+
+proc resize_driver {db_inst inst pin} {
+    set before [get_property [get_pins $inst/$pin] slack_max]
+    set original [[$db_inst getMaster] getName]
+    foreach name [lrange [stronger_masters $original] 0 1] {
+        begin_trial
+        $db_inst swapMaster [[ord::get_db] findMaster $name]
+        set after [get_property [get_pins $inst/$pin] slack_max]
+        if {$after >= $before + $::least_gain} {
+            end_trial -keep
+            return [list $name [expr {$after - $before}]]
+        }
+        end_trial -undo
+    }
+    return {}
+}
+
+proc repair_slow_stages {} {
     with_output_to_variable text {
         report_checks -path_delay max -scene slow -group_path_count $::late_path_count -endpoint_path_count 1 \
             -slack_max $::setup_margin -fields {cap slew} -digits 3
     }
-    set buffered {}
+    set handled {}
     set kept 0
     foreach line [split $text \n] {
         if {![regexp {^\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} \
                   $line -> load slew delay inst pin master]} continue
         if {$delay < $::slow_stage_delay || $load < $::slow_stage_load} continue
-        if {[string match *clk* $master] || [string match sg13g2_dlygate* $master] || $pin in {Q Q_N}} continue
+        if {[string match *clk* $master] || [string match sg13g2_dlygate* $master]} continue
         set db_inst [$::block findInst $inst]
         if {$db_inst eq "NULL"} continue
         set net [[$db_inst findITerm $pin] getNet]
-        if {$net eq "NULL" || [dict exists $buffered [$net getName]]} continue
-        set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        set number [dict size $buffered]
+        if {$net eq "NULL" || [dict exists $handled [$net getName]]} continue
         set net_name [$net getName]
-        dict set buffered $net_name $master
+        dict set handled $net_name $master
+
+        set resized [resize_driver $db_inst $inst $pin]
+        if {[llength $resized]} {
+            incr kept
+            puts [format "eco: resized %s (%s to %s), load %.3f pF, stage %.3f ns, gain %.3f ns" \
+                      $inst $master [lindex $resized 0] $load $delay [lindex $resized 1]]
+            continue
+        }
+        if {$pin in {Q Q_N}} continue
 
         # A buffer that does not gain at its driver is taken back.
+        set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        set number [incr ::eco_cells]
         set before [get_property [get_pins $inst/$pin] slack_max]
         begin_trial
         buffer_at_driver $db_inst $net_name $cell eco_buffer_$number eco_buffer_net_$number
@@ -175,7 +225,8 @@ proc buffer_limit_nets {} {
             }
         }
         if {$driver eq ""} continue
-        buffer_at_driver $driver [$net getName] sg13g2_buf_8 eco_limit_$count eco_limit_net_$count
+        set number [incr ::eco_cells]
+        buffer_at_driver $driver [$net getName] sg13g2_buf_8 eco_limit_$number eco_limit_net_$number
         incr count
     }
     return $count
@@ -198,25 +249,36 @@ proc repair_round {label setup hold} {
     set limits  [buffer_limit_nets]
     set buffers 0
     if {$limits == 0 && $setup < $::setup_margin} {
-        set buffers [buffer_slow_stages]
+        set buffers [repair_slow_stages]
+        # A stronger cell loads its input net more, so a net that the
+        # resizing took over its limits gets its buffer in this round.
+        set limits [buffer_limit_nets]
     }
     if {$hold < $::hold_margin} {
         repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
     }
 
-    # Only new and resized cells move in legalisation.
+    # Only new and resized cells move in legalisation. A resized slice
+    # register is freed for it and fixed again after.
     set locked {}
+    set freed  {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+        set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+        if {$same && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {!$same && [$inst getPlacementStatus] eq "FIXED"} {
+            $inst setPlacementStatus PLACED
+            lappend freed $inst
         }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $freed {
+        $inst setPlacementStatus FIXED
     }
 
     set touched 0
@@ -229,7 +291,7 @@ proc repair_round {label setup hold} {
         }
         incr touched
     }
-    puts "eco: $label put in $limits buffers at limits and $buffers at slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
+    puts "eco: $label put in $limits buffers at limits and mended $buffers slow stages, [expr {[llength [$::block getInsts]] - [dict size $masters]}] cells in all, rerouting $touched nets"
 
     # The round's markers go to a report of its own, which becomes the
     # design's report only if the round is kept.
@@ -248,7 +310,9 @@ proc repair_round {label setup hold} {
 # ---------------------------------------------------------------
 # A round that gains neither setup slack nor nets within their limits,
 # or loses either, or breaks hold, is taken back with its wiring, and
-# the repair ends there.
+# the repair ends there. Rerouting can take a net near its limits over
+# them, so a round that ends with more such nets than it began with
+# first buffers them in a pass of its own and is judged after it.
 proc worst_path {label} {
     with_output_to_variable text {
         report_checks -path_delay max -scene slow -group_path_count 1 -fields {cap slew} -digits 3
@@ -273,9 +337,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set hold [expr {min($hold_slow, $hold_fast)}]
     if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} break
     begin_trial
-    repair_round round$round $setup $hold
-    set next [routed_timing round$round]
-    worst_path round$round
+    set label round$round
+    repair_round $label $setup $hold
+    set next [routed_timing $label]
+    worst_path $label
+    if {[lindex $next 4] > $limits} {
+        set label round${round}_limits
+        repair_round $label $setup_margin $hold_margin
+        set next [routed_timing $label]
+        worst_path $label
+    }
     lassign $next next_setup - next_hold_slow next_hold_fast next_limits
     set next_hold [expr {min($next_hold_slow, $next_hold_fast)}]
     set gained [expr {$next_setup > min($setup, $setup_margin) + 0.001 || $next_limits < $limits}]
@@ -283,12 +354,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
                       || $next_limits > $limits}]
     if {$lost || !$gained} {
         end_trial -undo
-        file rename -force $eco_dir/round$round.drc.rpt $eco_dir/round$round.drc.undone
+        foreach report [glob $eco_dir/round$round*.drc.rpt] {
+            file rename -force $report [file rootname $report].undone
+        }
         puts "eco: round$round taken back"
         break
     }
     end_trial -keep
-    file copy -force $eco_dir/round$round.drc.rpt $eco_dir/drc.rpt
+    file copy -force $eco_dir/$label.drc.rpt $eco_dir/drc.rpt
     set figures $next
 }
 lassign $figures setup - hold_slow hold_fast limits

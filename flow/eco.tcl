@@ -99,11 +99,9 @@ proc buffer_at_driver {driver net cell name net_name} {
 # ---------------------------------------------------------------
 # The timer's repair weighs its moves on estimated wires and took each
 # one back here. The late paths of run 010 lost most of their time in
-# single-drive gates (xnor2_1, nand3_1) on long nets, and those of run
-# 025 in size-1 lane registers, which are fixed at their slice sites
-# and so never resized by the repairs before. Each such driver is
-# first given the next stronger cell of its kind, and where that gains
-# too little a buffer goes in at it, and the long net keeps its
+# single-drive gates (xnor2_1, nand3_1) on long nets. Each such driver
+# is first given the next stronger cell of its kind, and where that
+# gains too little a buffer goes in at it, and the long net keeps its
 # extracted load. Register outputs are only resized: a buffer behind a
 # lane register of run 012 cost its own loop 0.17 ns once routed.
 set slow_stage_delay 0.45
@@ -129,7 +127,12 @@ proc stronger_masters {master} {
     lmap other [lsort -integer [dict keys $sizes]] { dict get $sizes $other }
 }
 
+# Registers fixed at their slice or collar sites keep their cells, since
+# a wider one would overlap the fixed neighbours in their columns.
 proc resize_driver {db_inst inst pin} {
+    if {[$db_inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+        return {}
+    }
     set before [get_property [get_pins $inst/$pin] slack_max]
     set original [[$db_inst getMaster] getName]
     foreach name [lrange [stronger_masters $original] 0 1] {
@@ -258,27 +261,19 @@ proc repair_round {label setup hold} {
         repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
     }
 
-    # Only new and resized cells move in legalisation. A resized slice
-    # register is freed for it and fixed again after.
+    # Only new and resized cells move in legalisation.
     set locked {}
-    set freed  {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        set same [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
-        if {$same && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        } elseif {!$same && [$inst getPlacementStatus] eq "FIXED"} {
-            $inst setPlacementStatus PLACED
-            lappend freed $inst
         }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
-    }
-    foreach inst $freed {
-        $inst setPlacementStatus FIXED
     }
 
     set touched 0

@@ -234,6 +234,23 @@ foreach inst [$block getInsts] {
 
 
 
+# Lane register drive
+# The lane registers are fixed here, so no later repair can resize
+# them, and each drives its lane's loop over long nets: size-1 lane
+# registers driving 0.1 to 0.18 pF missed setup after routing in runs
+# 023 and 025. They take the double-drive scan flop, before their
+# widths are counted.
+set lane_master [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set lane_count  0
+foreach target $targets {
+    set inst [lindex $target 0]
+    if {[string match *_lane_q* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        $inst swapMaster $lane_master
+        incr lane_count
+    }
+}
+puts "slices: $lane_count lane registers take sg13g2_sdfrbpq_2"
+
 set rows_of  {}
 set occupied {}
 set report   {}

@@ -86,7 +86,7 @@
       "+test=back_to_back",
       "+test=limit_change",
       "+test=test_mode",
-      "+test=mbist,mbist_starts,mbist_reset_poll"
+      "+test=mbist,mbist_starts,mbist_reset_poll,fabric_reset_slow_core"
     ],
     "timescale": "1ns/1ps"
   },

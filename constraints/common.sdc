@@ -120,4 +120,10 @@ if {$mode ne "shift"} {
     # scan_out carries the chain tails, which the tester reads only in
     # shift mode; the same bound applies.
     set_max_delay $fabric_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    # ahb_hresetn reaches core_clk registers only at the asynchronous
+    # resets of the configuration link's reset synchronizer (or of the
+    # link itself through the bypass in test mode), whose release two core
+    # edges later needs no budget. Its 10 ns input delay exceeds the
+    # crossings' core period, so one fabric period bounds it instead.
+    set_max_delay $fabric_period -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 }

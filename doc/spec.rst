@@ -143,6 +143,11 @@ The three modes and their clocks are given in the table below.
    capture   7.692 ns            20 ns              0        1
    ========= =================== ================== ======== =========
 
+Timing holds scan_mode at its value in every mode and scan_en at 0 in
+func and capture. In shift, scan_en is timed from its port to every
+scan flop and clock gate against its budget (section 4.2), with the
+shift paths as well.
+
 The clock uncertainty is 0.23 ns for setup and 0.05 ns for hold on
 core_clk, and 0.6 ns for both on ahb_hclk, in every mode. In func and
 capture the two clocks are asynchronous. In shift both clocks are pulsed
@@ -243,6 +248,15 @@ sender starts a transfer only from the second edge after its own reset
 ends, because its acknowledge synchronizer is cleared by that reset and
 would otherwise let the held word reload while the receiver may still be
 loading it. Each reset is taken to last at least two fabric cycles.
+
+A reset of the sender also clears the receiver's request synchronizer
+and acknowledge, asserted at once and released through a two-stage
+reset synchronizer in the receiver's domain (u_config_link_reset for a
+fabric reset, u_status_link_reset for a core reset). A request that the
+receiver caught before the sender's reset can therefore never be
+answered after it, where the sender would take that answer for the one
+of its first word and the receiver would never load that word. The
+receiver's loaded word keeps its value.
 
 The first word that a receiver loads after its own reset may have been
 held since before that reset. The core therefore counts the

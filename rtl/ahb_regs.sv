@@ -15,7 +15,9 @@ module ahb_regs (
   output logic         ahb_hreadyout,
   output logic         ahb_hresp,
   output logic         ahb_irq,
+  input  logic         core_rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   output logic [22:0]  config_held,
   output logic         config_req,
   input  logic         config_ack,
@@ -215,18 +217,29 @@ module ahb_regs (
   logic [13:0]  fail_map;
   logic [18:0]  first_fail;
 
+  // Status link reset
+  logic status_link_rst_n;
+
+  reset_sync u_status_link_reset (
+    .clk       (ahb_hclk),
+    .rst_n_in  (ahb_hresetn & core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (status_link_rst_n)
+  );
+
   // Status crossing
   handshake_receiver #(
     .WIDTH      (147),
     .RESET_WORD ('0)
   ) u_status_receiver (
-    .clk   (ahb_hclk),
-    .rst_n (ahb_hresetn),
-    .held  (status_held),
-    .req   (status_req),
-    .ack   (status_ack),
-    .word  (status_word),
-    .load  (status_load)
+    .clk        (ahb_hclk),
+    .rst_n      (ahb_hresetn),
+    .link_rst_n (status_link_rst_n),
+    .held       (status_held),
+    .req        (status_req),
+    .ack        (status_ack),
+    .word       (status_word),
+    .load       (status_load)
   );
 
   assign codewords       = status_word[31:0];

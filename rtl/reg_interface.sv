@@ -19,6 +19,7 @@ module reg_interface (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
   output logic        cfg_rx_enable,
   output logic [7:0]  cfg_scale,
   output logic [3:0]  cfg_iter_limit,
@@ -71,7 +72,9 @@ module reg_interface (
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_irq       (ahb_irq),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .config_held   (config_held),
     .config_req    (config_req),
     .config_ack    (config_ack),
@@ -119,6 +122,16 @@ module reg_interface (
     .q     (fabric_alive_seen)
   );
 
+  // Configuration link reset
+  logic config_link_rst_n;
+
+  reset_sync u_config_link_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n & ahb_hresetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (config_link_rst_n)
+  );
+
   // Configuration crossing
   // The fresh flag is read from the held word at the load and is not
   // kept.
@@ -126,13 +139,14 @@ module reg_interface (
     .WIDTH      (22),
     .RESET_WORD (CONFIG_DEFAULT)
   ) u_config_receiver (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .held  (config_held[21:0]),
-    .req   (config_req),
-    .ack   (config_ack),
-    .word  ({cfg_check_macro, cfg_check, cfg_sequence, cfg_rx_enable, cfg_scale, cfg_iter_limit, cfg_early_stop}),
-    .load  (config_load)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .link_rst_n (config_link_rst_n),
+    .held       (config_held[21:0]),
+    .req        (config_req),
+    .ack        (config_ack),
+    .word       ({cfg_check_macro, cfg_check, cfg_sequence, cfg_rx_enable, cfg_scale, cfg_iter_limit, cfg_early_stop}),
+    .load       (config_load)
   );
 
   // Start rule

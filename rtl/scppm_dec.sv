@@ -102,6 +102,7 @@ module scppm_dec #(
     .core_clk           (core_clk),
     .core_rst_n         (rst_n),
     .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
     .cfg_rx_enable      (cfg_rx_enable),
     .cfg_scale          (cfg_scale),
     .cfg_iter_limit     (cfg_iter_limit),

@@ -121,6 +121,26 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "the core reset is asserted asynchronously and released through the two-stage reset synchroniser"
 
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_regs.u_config_link_reset.u_release.first_stage", "u_regs.u_config_link_reset.u_release.second_stage"]
+modes  = ["func"]
+reason = "the fabric reset also clears the core end of the configuration handshake, asserted at once and released through the two-stage synchroniser u_regs.u_config_link_reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_release.second_stage"]
+modes  = ["func"]
+reason = "the core reset also clears the fabric end of the status handshake, asserted at once and released through the two-stage synchroniser u_regs.u_ahb_regs.u_status_link_reset"
+
+# In test mode the link reset synchronisers are bypassed as well.
+[[crossing]]
+scheme = "other"
+from   = ["ahb_hresetn"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the link reset synchronisers, and the tester holds ahb_hresetn high through shift and capture and changes it only with both clocks stopped"
+
 # In test mode the reset synchroniser is bypassed, so that the tester
 # drives the core registers' resets directly from the port.
 [[crossing]]

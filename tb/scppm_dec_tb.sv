@@ -2789,6 +2789,109 @@ module scppm_dec_tb;
                    MBIST_CHECK_CYCLES, 1, 1, 1);
   endtask
 
+  // START against a slow core clock
+  localparam int SLOW_OFFSETS = 4;
+
+  // The core clock stops low, takes the new period and starts again on
+  // its own grid, with the fabric clock running throughout.
+  task automatic core_period_change(input realtime period);
+    core_drive_point();
+    core_clock_run = 0;
+    #(2.0 * core_period);
+    core_period    = period;
+    source.period  = period;
+    sink.period    = period;
+    core_clock_run = 1;
+  endtask
+
+  // A core reset clears the flags, and a fabric reset moves the status
+  // crossing against the configuration crossing. The START written
+  // offset cycles after the release is refused, as RX_ENABLE is 1
+  // again, and further STARTs are written between reads of MBIST_STATUS
+  // until TAKEN_SEQ leaves SEQ - 1. With a slow core clock the first
+  // status word after the core took the START can have been formed
+  // before its answer. That word must not end the START nor let a later
+  // one in, so the first read past SEQ - 1 must hold TAKEN_SEQ equal to
+  // SEQ and the refusal, never the cleared flags.
+  task automatic mbist_slow_refusal(input int offset, input bit keep_sequence, input string what,
+                                    input realtime settle_ns = 2000.0);
+    logic [31:0] status;
+    logic [31:0] refusal;
+    longint      number;
+    realtime     start;
+
+    core_reset_assert();
+    core_cycles(4);
+    core_reset_release();
+    #(settle_ns);
+    fabric_reset_pulse(0);
+    repeat (2 + offset) @(posedge ahb_hclk);
+    #(0.1 * ahb_period);
+
+    probe_mark();
+    mbist_start_write(1, 0);
+    refusal = mbist_word(MBIST_REFUSED, 0);
+    start   = $realtime;
+    forever begin
+      void'(bus.queue(1, REG_MBIST_CTRL, start_word(1, 1), 3'b010, 1, 2'b10, 0));
+      number = bus.queue(0, REG_MBIST_STATUS, '0, 3'b010, 1, 2'b10, 0);
+      bus.wait_done();
+      status = bus.results[number];
+      if (status[9:8] != 2'(mbist_sequence + 3))
+        break;
+      if ($realtime - start > 3000.0)
+        bench_fail($sformatf("%s: MBIST_STATUS 0x%08h 3 us after the START, SEQ %0d", what, status,
+                             mbist_sequence));
+    end
+    if (status !== refusal)
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%08h after TAKEN_SEQ %0d, expected the refusal 0x%08h",
+                           what, status, (mbist_sequence + 3) % 4, refusal));
+
+    // A later START taken after the answer is refused as well. With
+    // keep_sequence the core's sequence stays at 1 for the next fabric
+    // reset instead.
+    mbist_open  = 0;
+    mbist_known = 0;
+    mbist_sequence_read(what);
+    if (mbist_sequence == 1 && !keep_sequence)
+      mbist_start(1, 1);
+    mbist_end_case({what, ", later START"}, 3000.0, mbist_word(MBIST_REFUSED, 0), 32'h0,
+                   MBIST_CHECK_CYCLES, 0, 0, 0);
+    irq_quiet = 0;
+  endtask
+
+  // The core clock runs at 3.5 fabric periods. The status word that
+  // leaves one core edge after the configuration load then reaches the
+  // fabric after the START's load is seen there, and a fabric reset
+  // before the START puts the two crossings one core edge apart.
+  task automatic mbist_slow_core();
+    realtime rated;
+
+    rated = core_period;
+    core_period_change(3.5 * ahb_period);
+    for (int offset = 0; offset < SLOW_OFFSETS; offset++)
+      mbist_slow_refusal(offset, 0, $sformatf("refused START %0d cycles after a fabric reset, core clock at %0.1f ns",
+                                              2 + offset, core_period));
+    core_period_change(rated);
+  endtask
+
+  // The same steps at three fabric periods with the core's sequence left
+  // at 1, and the fabric reset moved over a whole configuration transfer.
+  // A request that the core caught before a fabric reset must not be
+  // answered after its release, where the answer would stand for the
+  // fresh word and the core would keep sequence 1 and lose the START.
+  task automatic run_fabric_reset_slow_core();
+    watchdog_cycles = source.edges + 100000;
+    #1200.0;
+    core_period_change(3.0 * ahb_period);
+    for (int step = 0; step < 64; step++)
+      mbist_slow_refusal(step % SLOW_OFFSETS, 1,
+                         $sformatf("refused START %0d cycles after a fabric reset %0.0f ns late, core clock at %0.1f ns",
+                                   2 + step % SLOW_OFFSETS, 2000.0 + 9.0 * step, core_period),
+                         2000.0 + 9.0 * step);
+    check_state("fabric resets at a slow core clock");
+  endtask
+
   task automatic run_mbist_reset_poll();
     int fabric_delays [8];
     int core_delays   [14];
@@ -2819,6 +2922,9 @@ module scppm_dec_tb;
     reg_write(REG_CTRL, 32'h0);
     mbist_start_in_core_reset(1000.0);
     mbist_start_in_core_reset(20.0);
+
+    // slow core clock
+    mbist_slow_core();
     check_state("poll across the resets");
   endtask
 
@@ -2904,7 +3010,7 @@ module scppm_dec_tb;
     foreach (run_names[i]) begin
       if (!(run_names[i] inside {"workload", "early_stop", "crc_fail", "framing", "backpressure", "registers",
                                  "core_reset", "fabric_reset", "back_to_back", "limit_change", "test_mode",
-                                 "mbist", "mbist_starts", "mbist_reset_poll"}))
+                                 "mbist", "mbist_starts", "mbist_reset_poll", "fabric_reset_slow_core"}))
         bench_fail($sformatf("unknown test %s", run_names[i]));
       if (run_position(run_names[i]) != i)
         bench_fail($sformatf("test %s named twice", run_names[i]));
@@ -3033,6 +3139,15 @@ module scppm_dec_tb;
     await_turn("mbist_reset_poll", selected);
     if (selected) begin
       run_mbist_reset_poll();
+      finish_run();
+    end
+  end
+
+  initial begin
+    bit selected;
+    await_turn("fabric_reset_slow_core", selected);
+    if (selected) begin
+      run_fabric_reset_slow_core();
       finish_run();
     end
   end

@@ -142,4 +142,4 @@ export SKIP_REPORT_METRICS       = 1
 # ---------------------------------------------------------------
 export ECO_SETUP_MARGIN          = 0.05
 export ECO_HOLD_MARGIN           = 0.05
-export ECO_ROUNDS                = 3
+export ECO_ROUNDS                = 4

@@ -305,7 +305,11 @@ proc repair_round {label setup hold} {
 # ---------------------------------------------------------------
 # A round that gains neither setup slack nor nets within their limits,
 # or loses either, or breaks hold, is taken back with its wiring, and
-# the repair ends there. Rerouting can take a net near its limits over
+# the repair ends there. A round that cuts the total negative slack by
+# more than 0.3 ns may lose up to 0.05 ns of worst slack,
+# since its reroute can slow another path of the ones it mended, which
+# the next round then takes up (run 028: -0.286 to -0.315 ns worst,
+# -4.66 to -2.53 ns total). Rerouting can take a net near its limits over
 # them, so a round that ends with more such nets than it began with
 # first buffers them in a pass of its own and is judged after it.
 proc worst_path {label} {
@@ -325,10 +329,12 @@ proc worst_path {label} {
     puts "eco: $label worst path $worst"
 }
 
+set total_gain 0.3
+set setup_loss 0.05
 set figures [routed_timing routed]
 worst_path routed
 for {set round 1} {$round <= $rounds} {incr round} {
-    lassign $figures setup - hold_slow hold_fast limits
+    lassign $figures setup total hold_slow hold_fast limits
     set hold [expr {min($hold_slow, $hold_fast)}]
     if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} break
     begin_trial
@@ -342,11 +348,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set next [routed_timing $label]
         worst_path $label
     }
-    lassign $next next_setup - next_hold_slow next_hold_fast next_limits
+    lassign $next next_setup next_total next_hold_slow next_hold_fast next_limits
     set next_hold [expr {min($next_hold_slow, $next_hold_fast)}]
-    set gained [expr {$next_setup > min($setup, $setup_margin) + 0.001 || $next_limits < $limits}]
-    set lost   [expr {$next_setup < min($setup, $setup_margin) - 0.001 || $next_hold < min($hold, $hold_margin)
-                      || $next_limits > $limits}]
+    set spread [expr {$next_total > $total + $total_gain}]
+    set gained [expr {$next_setup > min($setup, $setup_margin) + 0.001 || $next_limits < $limits || $spread}]
+    set lost   [expr {$next_setup < min($setup, $setup_margin) - ($spread ? $setup_loss : 0.001)
+                      || $next_hold < min($hold, $hold_margin) || $next_limits > $limits}]
     if {$lost || !$gained} {
         end_trial -undo
         foreach report [glob $eco_dir/round$round*.drc.rpt] {

@@ -20,11 +20,11 @@ set sram_tolerance     0.08
 # A net is tried only if the clock leaves it this much before the
 # target, what the buffer at the macro and the wire take at least.
 set sram_drive_margin  0.15
-set sram_tries         4
+set sram_tries         6
 set sram_max_steps     16
 set sram_fanout_limit  8
 # New loads on one net, since each is a long wire
-set sram_net_loads     3
+set sram_net_loads     2
 # The two pins of a port are 1.5 um apart on one net.
 set sram_pair_tolerance 0.005
 

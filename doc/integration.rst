@@ -37,6 +37,12 @@ chip and release 2.0's own figures. The figures of sections 2 to 7 and
 9 are those of release 1.0's layout (run 017) where section 11 does not
 give release 2.0's.
 
+Release 2.1 mends release 2.0's memory test start handshake and the
+reset of both clock-domain crossings, and is a new layout in the same
+outline, pins and register map, handed over from the release run 028
+(record runs/028-release-2.1.rst). Section 12 gives what changes for
+the chip and its own figures.
+
 2. Views
 ========
 
@@ -510,9 +516,13 @@ ahb_hclk is low.
 
 In shift mode both clocks run at 40 ns, and scan_in, scan_out and
 scan_en have input and output budgets of 10 ns against core_clk
-(specification section 4.2, Port budgets). Capture runs at the
-functional clocks with scan_en low and scan_mode high. The clock gates
-take scan_en as their test enable.
+(specification section 4.2, Port budgets). scan_en drives the SCE pins
+of 24,663 scan flops and clock gates through a buffer tree, whose last
+pin sees the port's edge 6.2 ns later at the slow corner. Its setup
+slack is +22.335 ns at the slow corner and its hold slack +0.094 ns at
+the fast one (run 028). Capture runs at the functional
+clocks with scan_en low and scan_mode high. The clock gates take scan_en
+as their test enable.
 
 8.2 Memory test
 ---------------
@@ -717,3 +727,43 @@ find no partner (run 023). The equivalence of the final netlist and the
 RTL is proved by the flow's equivalence proof, and sign-off's equiv
 check proves the final netlist equal to the synthesized one.
 
+12. Release 2.1
+===============
+
+Release 2.1 keeps every pin, the outline, the register map and the
+REVISION value of release 2.0. ``doc/pin_table.rst`` is unchanged, written again from release 2.1's final DEF.
+The chip sees these changes:
+
+- MBIST_CTRL.SEQ counts the STARTs that the registers take, and a write
+  of MBIST_CTRL while the previous START awaits the core's answer is
+  ignored. TAKEN_SEQ reads SEQ minus 1 until that answer has arrived
+  (interface description, sections 4.4, 5.3 and 6). Firmware that writes
+  one START and polls as in section 8.2 works unchanged.
+- A reset of either side also clears the other side's end of the
+  crossing that it sends on, so no word is lost after a reset at any
+  ratio of the two clocks (specification, section 4.4).
+- scan_en is timed in shift mode against its 10 ns budget (section 8.1).
+- A new layout, so the GDS, LEF, routed netlist, SPEFs, SDCs and timing
+  models of release 2.1 replace those of release 2.0.
+
+Release 2.1's own figures, from the release run 028, are given in the
+table below.
+
+.. table:: Figures of release 2.1, run 028
+
+   ============================ ================================================
+   Figure                       Value
+   ============================ ================================================
+   cells, registers             132,969 synthesized, 24,492 registers; 125,494 cells by sign-off's count, buffers and ties aside
+   utilization                  66.0% at the floorplan, 68.8% placed
+   setup and hold               -0.188 ns (slow, listed open) and +0.016 ns (fast) in every mode
+   IR drop                      VDD 0.094%, VSS 0.058%, at the assumed chip grid of section 5.2
+   power                        104.22 mW, workload run, func, typical corner
+   SRAM clock lead              0.44 to 1.06 ns, but 0.099 ns at S2 and 0.032 ns at S5
+   DRC, LVS                     clean on the kit's main rules (extra rules not run); no metal fill
+   ============================ ================================================
+
+The setup miss on the inner lane loops and the crossings check's reading
+of the collars' BIST_EN registers are listed in signoff/pending, with
+sign-off's rtl check and the mutant score, as for release 2.0. The kit's extra DRC rules were not run on
+release 2.1's GDS.

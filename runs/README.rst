@@ -47,6 +47,12 @@ macros in um2, without fill.
    022   022-release-2.0-signoff  GDS, clean        +0.052   0.000     +0.070   8            0      4,311,487
    023   023-rtl-check-names      GDS, not kept     -0.835   -15.584   +0.060   19           0      4,347,966
    024   024-release-2.0-signoff  GDS, clean        +0.052   0.000     +0.070   8            0      4,311,487
+   025   025-start-handshake-     GDS               +0.042   0.000     +0.084   22           0      4,318,418
+         layout
+   026   026-release-run-resized- GDS, sign-off     +0.044   0.000     +0.084   22           30     4,318,418
+         slices                   failed
+   027   027-mutant-survivors-2.1 bench, mutants    none     none      none     none         none   none
+   028   028-release-2.1          GDS, setup open   -0.189   -0.708    +0.043   38           0      4,325,367
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -72,7 +78,10 @@ its figures are those of runs 017 and 018.
 Run 023 traced sign-off's rtl check failure to register names, built
 the layout of a renamed netlist (its last flow is given) and kept
 release 2.0 on run 022's netlist. Run 024 rebuilt run 022's layout from
-a clean checkout and is the release run of release 2.0.
+a clean checkout and is the release run of release 2.0. Run 026 is the
+release run of run 025's layout, and its DRC count is sign-off's. Run
+027 changed only the bench. Run 028 gives the released flow of release
+2.1 (flow E of its record) and its release run.
 Hold before the tree is shown as the placement left it, since it is
 repaired after the tree.
 

@@ -53,7 +53,7 @@ run. Records are in [runs/](runs/README.rst).
 
 | | 1.0 | 1.1 | 2.0 | 2.1 |
 |---|---|---|---|---|
-| Commit | ca6ca08 | 494693e | 3d94c34 | 8ad278c (release run 028; later commits change only documents) |
+| Commit | ca6ca08 | 494693e | 3d94c34 | 8ad278c (release run 028; later commits change only documents and open items) |
 | Change | first release | data words most significant bit first, metal-only ECO on 1.0 | memory built-in self-test; new layout in the same outline and pins | memory test start handshake and crossing resets mended; scan_en timed in shift; route check on the kept database; lane registers at double drive; new layout |
 | Verdict | SIGNOFF OPEN (mutants), runs 017, 019 | SIGNOFF OPEN (mutants), runs 018, 019 | SIGNOFF OPEN (mutants, rtl), run 024 | SIGNOFF FAIL (crossings; power goal row stale, since removed; open: mutants, rtl, setup), run 028 |
 | Build | `git checkout ca6ca08; make signoff` | `git checkout 494693e; make signoff` | `git checkout 3d94c34; make signoff` | `make signoff` |

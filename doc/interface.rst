@@ -150,9 +150,10 @@ ahb_hsel, ahb_htrans[1] and ahb_hready are high at a rising edge of
 ahb_hclk. Every access is treated as a 32-bit access at the word
 address ahb_haddr[11:2]. A read returns the register's value in its
 data phase, and a read right after a write to the same register returns
-the value written. Outside a read's data phase ahb_hrdata shows the
-register at the word address of the last transfer taken, read or
-write, and the ID register after a fabric reset.
+the value written, unless MBIST_CTRL ignored the write (section 4.4).
+Outside a read's data phase ahb_hrdata shows the register at the word
+address of the last transfer taken, read or write, and the ID register
+after a fabric reset.
 
 4.2 Register map
 ----------------
@@ -365,7 +366,7 @@ is one of the first two that the core loads after its release, is
 dropped. It stays open until the core answers it after the release, and
 TAKEN_SEQ then equals SEQ with none of RUNNING, PENDING, DONE and
 REFUSED set (section 4.4). A START written at least 1 us after the core
-reset ends, while ahb_hclk runs, is run.
+reset ends, while ahb_hclk runs, is not dropped.
 
 A fabric reset alone leaves a running or pending test to finish. The
 fabric's MBIST_CTRL returns to zero, and the first configuration word
@@ -422,8 +423,8 @@ resource is given in the table below.
    START while a test is pending or   Ignored. TAKEN_SEQ follows it, and the status that
    running                            follows is that of the first test.
    Any write of MBIST_CTRL before the Ignored (section 4.4). SEQ, CHECK and CHECK_MACRO
-   core's answer to the last START    keep the values of that START, whose test runs.
-   has arrived
+   core's answer to the last START    keep the values of that START, which is answered
+   has arrived                        as any other.
    CTRL written after START, before   The write may travel in the START's configuration
    TAKEN_SEQ equals SEQ               word, so the start may be refused or held. The
                                       order is free.

@@ -186,6 +186,10 @@ bounded as an asynchronous input. scan_mode is static in every mode.
 The core domain has a reset synchronizer with asynchronous assertion and
 a two-stage synchronous release. In test mode (``scan_mode = 1``) the
 synchronizer is bypassed and core_rst_n drives the registers directly.
+The bypass is a kit multiplexer (sg13g2_mux2_1) of the synchronizer's
+module, as are those of the two link reset synchronizers (section 4.4),
+so that the netlist keeps it as a cell of its own: with scan_mode held
+at 0 the raw reset reaches nothing but the synchronizer's two stages.
 
 The fabric domain uses ahb_hresetn directly as its asynchronous reset,
 because AHB-Lite releases it synchronously to ahb_hclk. Its release is

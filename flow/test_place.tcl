@@ -281,36 +281,13 @@ puts [format "test_place: controller of %d cells, %.0f um2, fenced in %.2f %.2f 
 # from the reset pin into the centre. In capture mode core_rst_n then
 # ran to the centre and out again to the far registers, and recovery
 # missed by 0.56 ns at sign-off. Both stay beside the pin, as in
-# release 1.1. The bypass is the cell that reads the pin and the
-# synchronizer's output alike.
-set port_net [[$block findBTerm $reset_port] getNet]
+# release 1.1. The test bypass is the kit multiplexer of the
+# synchronizer's module, so the pattern takes it with the two stages.
 set members  [lmap inst [$block getInsts] { expr {[regexp $reset_pattern [test_name $inst]] ? $inst : [continue]} }]
-if {![llength $members]} {
-    error "test_place: no cell matches $reset_pattern"
+set bypass   [lmap inst $members { expr {[string match sg13g2_mux2_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+if {[llength $bypass] != 1} {
+    error "test_place: [llength $bypass] bypass multiplexers match $reset_pattern, not one"
 }
-set synchronized {}
-foreach inst $members {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend synchronized [$iterm getNet]
-        }
-    }
-}
-set bypass {}
-foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [lsearch -exact $members $inst] >= 0} continue
-    foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && [lsearch -exact $synchronized [$other getNet]] >= 0} {
-            lappend bypass $inst
-            break
-        }
-    }
-}
-if {![llength $bypass]} {
-    error "test_place: no cell reads both $reset_port and the synchronizer's output"
-}
-lappend members {*}$bypass
 
 set pin_box   [lindex [[lindex [[$block findBTerm $reset_port] getBPins] 0] getBoxes] 0]
 set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

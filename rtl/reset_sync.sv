@@ -21,7 +21,15 @@ module reset_sync (
     .q     (released)
   );
 
-  // The tester drives the reset pin straight through in test mode
-  assign rst_n_out = scan_mode ? rst_n_in : released;
+  // The tester drives the reset pin straight through in test mode. The
+  // bypass is a kit multiplexer of its own, so that synthesis keeps it
+  // apart from the logic that the reset feeds, and holding scan_mode at
+  // 0 cuts the raw reset off from everything but the two stages.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

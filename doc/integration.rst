@@ -41,7 +41,13 @@ Release 2.1 mends release 2.0's memory test start handshake and the
 reset of both clock-domain crossings, and is a new layout in the same
 outline, pins and register map, handed over from the release run 028
 (record runs/028-release-2.1.rst). Section 12 gives what changes for
-the chip and its own figures.
+the chip.
+
+Release 2.2 keeps the test bypass of each reset synchronizer as a cell
+of its own and is a new layout in the same outline, pins and register
+map, handed over from the release run 029 (record
+runs/029-release-2.2.rst). Section 13 gives what changes for the chip
+and its own figures, which replace those of section 12.
 
 2. Views
 ========
@@ -517,10 +523,10 @@ ahb_hclk is low.
 In shift mode both clocks run at 40 ns, and scan_in, scan_out and
 scan_en have input and output budgets of 10 ns against core_clk
 (specification section 4.2, Port budgets). scan_en drives the SCE pins
-of 24,663 scan flops and clock gates through a buffer tree, whose last
-pin sees the port's edge 6.2 ns later at the slow corner. Its setup
-slack is +22.335 ns at the slow corner and its hold slack +0.094 ns at
-the fast one (run 028). Capture runs at the functional
+of 24,663 scan flops and clock gates through a buffer tree, whose
+latest pin sees the port's edge 10.6 ns after its 10 ns budget at the
+slow corner. Its setup slack is +19.955 ns at the slow corner and its
+hold slack +0.129 ns at the fast one (run 029). Capture runs at the functional
 clocks with scan_en low and scan_mode high. The clock gates take scan_en
 as their test enable.
 
@@ -746,24 +752,41 @@ The chip sees these changes:
 - A new layout, so the GDS, LEF, routed netlist, SPEFs, SDCs and timing
   models of release 2.1 replace those of release 2.0.
 
-Release 2.1's own figures, from the release run 028, are given in the
+13. Release 2.2
+===============
+
+Release 2.2 keeps every pin, the outline, the register map, the
+REVISION value and the function of release 2.1. ``doc/pin_table.rst``
+is unchanged, written again from release 2.2's final DEF. The chip sees
+these changes:
+
+- The test bypass of each of the three reset synchronizers is a kit
+  multiplexer of its own (u_bypass, specification section 4.3). With
+  scan_mode held low, core_rst_n reaches nothing but its synchronizer's
+  two stages, and each link reset reaches the far end of its handshake
+  only through its own synchronizer; in test mode the resets still
+  drive the registers directly.
+- A new layout, so the GDS, LEF, routed netlist, SPEFs, SDCs and timing
+  models of release 2.2 replace those of release 2.1.
+
+Release 2.2's own figures, from the release run 029, are given in the
 table below.
 
-.. table:: Figures of release 2.1, run 028
+.. table:: Figures of release 2.2, run 029
 
    ============================ ================================================
    Figure                       Value
    ============================ ================================================
-   cells, registers             132,969 synthesized, 24,492 registers; 125,494 cells by sign-off's count, buffers and ties aside
-   utilization                  66.0% at the floorplan, 68.8% placed
-   setup and hold               -0.188 ns (slow, listed open) and +0.016 ns (fast) in every mode
-   IR drop                      VDD 0.094%, VSS 0.058%, at the assumed chip grid of section 5.2
-   power                        104.22 mW, workload run, func, typical corner
-   SRAM clock lead              0.44 to 1.06 ns, but 0.099 ns at S2 and 0.032 ns at S5
+   cells, registers             132,780 synthesized, 24,492 registers; 127,238 cells by sign-off's count, buffers and ties aside
+   utilization                  66.0% at the floorplan, 68.6% placed
+   setup and hold               +0.206 ns (slow) and +0.073 ns (fast) in every mode
+   IR drop                      VDD 0.061%, VSS 0.05%, at the assumed chip grid of section 5.2
+   power                        103.46 mW, workload run, func, typical corner
+   SRAM clock lead              0.905 to 1.062 ns
+   crossings                    14 of 14 listed schemes found in the netlist
    DRC, LVS                     clean on the kit's main rules (extra rules not run); no metal fill
    ============================ ================================================
 
-The setup miss on the inner lane loops and the crossings check's reading
-of the collars' BIST_EN registers are listed in signoff/pending, with
-sign-off's rtl check and the mutant score, as for release 2.0. The kit's extra DRC rules were not run on
-release 2.1's GDS.
+Sign-off's rtl check and the mutant score stay open and are listed in
+signoff/pending, as for release 2.0. The kit's extra DRC rules were not
+run on release 2.2's GDS.

@@ -53,6 +53,7 @@ macros in um2, without fill.
          slices                   failed
    027   027-mutant-survivors-2.1 bench, mutants    none     none      none     none         none   none
    028   028-release-2.1          GDS, setup open   -0.189   -0.708    +0.043   38           0      4,325,367
+   029   029-release-2.2          GDS, clean        +0.207   0.000     +0.073   8            0      4,317,649
    ===== ======================== ================= ======== ========= ======== ============ ====== ===========
 
 Run 002 compared three settings of the tree builder outside the flow,
@@ -81,7 +82,9 @@ release 2.0 on run 022's netlist. Run 024 rebuilt run 022's layout from
 a clean checkout and is the release run of release 2.0. Run 026 is the
 release run of run 025's layout, and its DRC count is sign-off's. Run
 027 changed only the bench. Run 028 gives the released flow of release
-2.1 (flow E of its record) and its release run.
+2.1 (flow E of its record) and its release run. Run 029 is the layout
+of the reset bypass kept as a cell (commit 029e344) and its release run
+of release 2.2.
 Hold before the tree is shown as the placement left it, since it is
 repaired after the tree.
 

@@ -6,19 +6,19 @@ scppm_dec,bench_latency_cycles,24970
 scppm_dec,bench_mbist_cycles,24683
 scppm_dec,bench_workload_end_ns,1.20111e+06
 scppm_dec,bench_workload_start_ns,213
-scppm_dec,cell_area_um2,2.82215e+06
+scppm_dec,cell_area_um2,2.81443e+06
 scppm_dec,core_area_um2,6.12733e+06
 scppm_dec,die_area_um2,6.20303e+06
-scppm_dec,excepted_endpoints,96929
+scppm_dec,excepted_endpoints,96907
 scppm_dec,exceptions,11
-scppm_dec,hold_slack_ns,0.01647
+scppm_dec,hold_slack_ns,0.072806
 scppm_dec,max_delays_ns,67.692
 scppm_dec,period_ns,7.692
-scppm_dec,power_mw,104.219
-scppm_dec,setup_slack_ns,-0.18814
-scppm_dec,synth_cells,132969
-scppm_dec,timed_endpoints,251015
-scppm_dec,wire_length_um,9.46133e+06
+scppm_dec,power_mw,103.461
+scppm_dec,setup_slack_ns,0.206342
+scppm_dec,synth_cells,132780
+scppm_dec,timed_endpoints,251013
+scppm_dec,wire_length_um,9.28993e+06
 scppm_dec_eco,bench_codeword_cycles,32760
 scppm_dec_eco,bench_cycles,163143
 scppm_dec_eco,bench_iteration_cycles,2482

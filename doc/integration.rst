@@ -524,8 +524,9 @@ In shift mode both clocks run at 40 ns, and scan_in, scan_out and
 scan_en have input and output budgets of 10 ns against core_clk
 (specification section 4.2, Port budgets). scan_en drives the SCE pins
 of 24,663 scan flops and clock gates through a buffer tree, whose
-latest pin sees the port's edge 10.6 ns after its 10 ns budget at the
-slow corner. Its setup slack is +19.955 ns at the slow corner and its
+latest pin sees the port's edge 7.9 ns later at the slow corner (latest
+arrival 20.559 ns, less the 10 ns input delay and the 2.64 ns mean
+clock arrival). Its setup slack is +19.955 ns at the slow corner and its
 hold slack +0.129 ns at the fast one (run 029). Capture runs at the functional
 clocks with scan_en low and scan_mode high. The clock gates take scan_en
 as their test enable.
